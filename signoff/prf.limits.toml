@@ -72,3 +72,14 @@ min = 12
 [[goal]]
 figure = "bench_max_conflict_free_latency"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 24480
+max = 24500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
