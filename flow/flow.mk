@@ -170,28 +170,6 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(TECH_DIR)/asap7_m7.lyt $(FLOW_DIR)/
 	python3 scripts/check_gds_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_DIR)/unchecked.gds
 	mv $(PNR_DIR)/unchecked.gds $@
 
-# HAND-OFF VIEWS
-# Each corner is timed in a session of its own, so that no view takes another corner's delays.
-VIEW_INPUTS := $(PNR_DIR)/final.odb $(VIEW_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/read_corners.tcl
-RUN_VIEWS = @mkdir -p $(VIEWS_DIR); cd $(CURDIR) && TIMING_CORNERS="$(1) $(1)" taskset -c $(PNR_CPUS) $(PNR) -exit \
-	$(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
-
-views: $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN_NAME).gds
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef &: $(VIEW_INPUTS)
-	$(call RUN_VIEWS,SS)
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef &: $(VIEW_INPUTS)
-	$(call RUN_VIEWS,FF)
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_TT.lib $(VIEWS_DIR)/$(DESIGN_NAME)_TT.spef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
-		$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEW_INPUTS)
-	$(call RUN_VIEWS,TT)
-
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(PNR_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
 # The merge must refuse a master without layout unless it is allowed to stay empty.
 check-gds-merge: $(TECH_FILES)
 	@mkdir -p $(PNR_DIR)/gds_cases
@@ -200,14 +178,6 @@ check-gds-merge: $(TECH_FILES)
 	python3 $(FLOW_DIR)/gds.py --lyt $(TECH_DIR)/asap7_m7.lyt --def tests/cases/gds_macro_and_inverter.def \
 		--allow-empty fakeregfile_64x64 $(PNR_DIR)/gds_cases/allowed.gds $(CELL_GDS)
 	@echo "PASS gds merge: refused the macro without layout, took it once allowed"
-
-# ROUTED PICTURE
-route-image: $(PNR_DIR)/final.png
-
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.def $(FLOW_DIR)/route_image.tcl
-	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -exit $(FLOW_DIR)/route_image.tcl > $(PNR_DIR)/route_image.log 2>&1 \
-		|| { tail -20 $(PNR_DIR)/route_image.log; exit 1; }
-	convert $(PNR_DIR)/final_full.png -colors 16 PNG8:$@
 
 # STATIC IR DROP OF THE PLACED GRID
 ir: $(PNR_DIR)/ir.rpt
@@ -222,14 +192,6 @@ congestion: $(PNR_DIR)/congestion.log
 $(PNR_DIR)/congestion.log: $(PLACED_ODB) $(FLOW_DIR)/congestion.tcl
 	$(RUN_PNR) $(FLOW_DIR)/congestion.tcl > $@.tmp 2>&1 && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
 
-# PICTURE
-image: $(PNR_DIR)/place.png
-
-# An eight-colour palette keeps the picture near 60 kB.
-$(PNR_DIR)/place.png: $(PLACED_DEF) $(FLOW_DIR)/image.tcl
-	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -exit $(FLOW_DIR)/image.tcl > $(PNR_DIR)/image.log 2>&1
-	convert $(PNR_DIR)/place_full.png -colors 8 PNG8:$@
-
 # OWN CHECKS
 CHECK_ENV = FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF) FLOW_MK=$(FLOW_DIR)/flow.mk \
 	CASES_DIR=$(PNR_DIR)/cases
@@ -243,3 +205,6 @@ check-gds: $(PNR_DIR)/final.gds
 # Each check must pass its good case and fail its bad one.
 check-own: $(TECH_FILES) $(PLACED_DEF)
 	cd $(CURDIR) && $(CHECK_ENV) tclsh tests/cases/run_cases.tcl
+
+include $(FLOW_DIR)/views.mk
+include $(FLOW_DIR)/pictures.mk
