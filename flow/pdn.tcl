@@ -80,89 +80,226 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# BUMPS
-# Sites on a square array from the die's lower-left corner, VDD and VSS in a
-# checkerboard. A bump lands on the M7 bundle under it and feeds every strap of
-# its own net whose centre lies within 4 um of the site in x. Each feed point
-# sits where such a strap crosses the own-net M6 strap nearest to the site's y,
-# so that it falls on a grid node.
-proc strap_centres {net layer_name} {
-    set centres {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-                continue
-            }
-            if {$layer_name eq "M7"} {
-                lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-                    [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-            } else {
-                lappend centres [list [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
-                    [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]]
-            }
-        }
-    }
-    return $centres
-}
-
-set bump_reach 4.0
-set feeds [dict create]
-set bump_file [open $results/bumps.csv w]
-puts $bump_file "net,site_x,site_y,feed_x,feed_y"
-set source_files [dict create VDD [open $results/VDD.vsrc w] VSS [open $results/VSS.vsrc w]]
-set straps [dict create]
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    dict set straps $net_name M7 [strap_centres $net M7]
-    dict set straps $net_name M6 [strap_centres $net M6]
-}
-set far_sites {}
+# LANDING WINDOWS
+# No via above M7 is left to join the straps of a bundle, so each bump lands on a window in
+# which every M7 strap is the site's net. The other net's straps stop short of the window and
+# their current passes under it on M6. Sites follow the bump array from the die's lower-left
+# corner, VDD where column plus row is even.
+set dbu [$block getDbUnitsPerMicron]
+set m7 [[$block getTech] findLayer M7]
+set window $::env(BUMP_WINDOW)
+set window_gap 0.4
+set sites {}
 for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
     for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
         set x [expr {$bump_offset + $column * $bump_pitch}]
         set y [expr {$bump_offset + $row * $bump_pitch}]
         set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        set feed_y ""
-        foreach strap [dict get $straps $net_name M6] {
-            lassign $strap centre left right
-            if {$x >= $left && $x <= $right && abs($centre - $y) <= 2.0
-                && ($feed_y eq "" || abs($centre - $y) < abs($feed_y - $y))} {
-                set feed_y $centre
-            }
+        lappend sites [list $net_name $x $y [expr {$x - $window / 2.0}] [expr {$y - $window / 2.0}] \
+            [expr {$x + $window / 2.0}] [expr {$y + $window / 2.0}]]
+    }
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc net_swire {net_name} {
+    return [lindex [[[ord::get_db_block] findNet $net_name] getSWires] 0]
+}
+
+proc m6_m7_vias {swire} {
+    set vias {}
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match "via6_7_*" [[$box getBlockVia] getName]]} {
+            lappend vias $box
         }
-        set points {}
-        if {$feed_y ne ""} {
-            foreach strap [dict get $straps $net_name M7] {
-                lassign $strap centre bottom top
-                if {abs($centre - $x) <= $bump_reach && $feed_y >= $bottom && $feed_y <= $top} {
-                    lappend points $centre
-                }
-            }
+    }
+    return $vias
+}
+
+proc m7_straps {swire} {
+    set straps {}
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+            lappend straps $box
         }
-        if {[llength $points] == 0} {
-            lappend far_sites "$net_name ($x, $y)"
+    }
+    return $straps
+}
+
+# M6 straps of each net as {centre height left right}, in dbu; the windows leave M6 alone.
+set m6_straps [dict create]
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach box [[net_swire $net_name] getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+            lappend straps [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {[$box yMax] - [$box yMin]}] \
+                [$box xMin] [$box xMax]]
+        }
+    }
+    dict set m6_straps $net_name $straps
+}
+
+# Centres of the net's M6 straps that fully cover x1..x2
+proc m6_crossings {net_name x1 x2} {
+    set centres {}
+    foreach strap [dict get $::m6_straps $net_name] {
+        lassign $strap centre height left right
+        if {$left <= $x1 && $right >= $x2} {
+            lappend centres [list $centre $height]
+        }
+    }
+    return $centres
+}
+
+set via_def [dict create]
+foreach net_name {VDD VSS} {
+    dict set via_def $net_name [[lindex [m6_m7_vias [net_swire $net_name]] 0] getBlockVia]
+}
+
+foreach site $sites {
+    lassign $site own_net x y x_min y_min x_max y_max
+    set other_net [expr {$own_net eq "VDD" ? "VSS" : "VDD"}]
+    set own_swire [net_swire $own_net]
+    set other_swire [net_swire $other_net]
+    set wx1 [to_dbu $x_min]
+    set wy1 [to_dbu $y_min]
+    set wx2 [to_dbu $x_max]
+    set wy2 [to_dbu $y_max]
+    set gap [to_dbu $window_gap]
+
+    # Cut the other net's straps
+    set cut_columns {}
+    foreach box [m7_straps $other_swire] {
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        if {$x2 <= $wx1 || $x1 >= $wx2 || $y2 <= $wy1 || $y1 >= $wy2} {
             continue
         }
-        set voltage [expr {$net_name eq "VDD" ? 0.7 : 0.0}]
-        foreach feed_x [lsort -real $points] {
-            puts $bump_file [format "%s,%.3f,%.3f,%.3f,%.3f" $net_name $x $y $feed_x $feed_y]
-            dict lappend feeds $net_name [format {["M7", %.3f, %.3f]} $feed_x $feed_y]
-            puts [dict get $source_files $net_name] [format "%.3f, %.3f, 0.5, %.2f" $feed_x $feed_y $voltage]
+        lappend cut_columns [list $x1 $x2]
+        odb::dbSBox_destroy $box
+        foreach {piece_bottom piece_top} [list $y1 [expr {$wy1 - $gap}] [expr {$wy2 + $gap}] $y2] {
+            # A piece that no M6 strap of its net crosses would float, so it is left out.
+            set joined 0
+            foreach crossing [m6_crossings $other_net $x1 $x2] {
+                lassign $crossing centre height
+                if {$centre - $height / 2 >= $piece_bottom && $centre + $height / 2 <= $piece_top} {
+                    set joined 1
+                }
+            }
+            if {$joined} {
+                odb::dbSBox_create $other_swire $m7 $x1 $piece_bottom $x2 $piece_top STRIPE 2 [expr {$x2 - $x1}]
+            }
         }
+    }
+    foreach via [m6_m7_vias $other_swire] {
+        set via_x [expr {([$via xMin] + [$via xMax]) / 2}]
+        set via_y [expr {([$via yMin] + [$via yMax]) / 2}]
+        if {$via_y <= $wy1 - $gap || $via_y >= $wy2 + $gap} {
+            continue
+        }
+        foreach column $cut_columns {
+            lassign $column x1 x2
+            if {$via_x > $x1 && $via_x < $x2} {
+                odb::dbSBox_destroy $via
+                break
+            }
+        }
+    }
+
+    # Fill the cut columns with the site's net
+    foreach column $cut_columns {
+        lassign $column x1 x2
+        odb::dbSBox_create $own_swire $m7 $x1 $wy1 $x2 $wy2 STRIPE 2 [expr {$x2 - $x1}]
+        foreach crossing [m6_crossings $own_net $x1 $x2] {
+            lassign $crossing centre height
+            if {$centre - $height / 2 >= $wy1 && $centre + $height / 2 <= $wy2} {
+                odb::dbSBox_create $own_swire [dict get $via_def $own_net] [expr {($x1 + $x2) / 2}] $centre STRIPE
+            }
+        }
+    }
+}
+
+# A window must hold no M7 shape of the other net.
+set crossed_windows {}
+foreach site $sites {
+    lassign $site own_net x y x_min y_min x_max y_max
+    set other_net [expr {$own_net eq "VDD" ? "VSS" : "VDD"}]
+    foreach box [[net_swire $other_net] getWires] {
+        if {[$box isVia]} {
+            set on_m7 [expr {[$box getBlockVia] ne "NULL" && [string match "via6_7_*" [[$box getBlockVia] getName]]}]
+        } else {
+            set on_m7 [expr {[[$box getTechLayer] getName] eq "M7"}]
+        }
+        if {$on_m7 && [$box xMax] > [to_dbu $x_min] && [$box xMin] < [to_dbu $x_max]
+            && [$box yMax] > [to_dbu $y_min] && [$box yMin] < [to_dbu $y_max]} {
+            lappend crossed_windows "$own_net ($x, $y)"
+            break
+        }
+    }
+}
+if {[llength $crossed_windows] > 0} {
+    error "landing window holds M7 of the other net at: $crossed_windows"
+}
+
+set windows_file [open $results/windows.csv w]
+puts $windows_file "net,site_x,site_y,x_min,y_min,x_max,y_max"
+foreach site $sites {
+    puts $windows_file [format "%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f" {*}$site]
+}
+close $windows_file
+
+# BUMPS
+# A bump feeds every strap of its window at each crossing with an M6 strap of its net, since
+# its landing joins all of them. Every feed point then sits on a V6 stack.
+set feeds [dict create]
+set bump_file [open $results/bumps.csv w]
+puts $bump_file "net,site_x,site_y,feed_x,feed_y"
+set source_files [dict create VDD [open $results/VDD.vsrc w] VSS [open $results/VSS.vsrc w]]
+set thin_sites {}
+foreach site $sites {
+    lassign $site net_name x y x_min y_min x_max y_max
+    set swire [net_swire $net_name]
+    set points {}
+    foreach box [m7_straps $swire] {
+        if {[$box xMin] < [to_dbu $x_min] || [$box xMax] > [to_dbu $x_max]
+            || [$box yMin] > [to_dbu $y_min] || [$box yMax] < [to_dbu $y_max]} {
+            continue
+        }
+        foreach crossing [m6_crossings $net_name [$box xMin] [$box xMax]] {
+            lassign $crossing centre height
+            if {$centre - $height / 2 >= [to_dbu $y_min] && $centre + $height / 2 <= [to_dbu $y_max]} {
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$centre / double($dbu)}]]
+            }
+        }
+    }
+    if {[llength $points] < 16} {
+        lappend thin_sites "$net_name ($x, $y): [llength $points] points"
+    }
+    set voltage [expr {$net_name eq "VDD" ? 0.7 : 0.0}]
+    foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
+        lassign $point feed_x feed_y
+        puts $bump_file [format "%s,%.3f,%.3f,%.3f,%.3f" $net_name $x $y $feed_x $feed_y]
+        dict lappend feeds $net_name [format {["M7", %.3f, %.3f]} $feed_x $feed_y]
+        puts [dict get $source_files $net_name] [format "%.3f, %.3f, 0.5, %.2f" $feed_x $feed_y $voltage]
     }
 }
 close $bump_file
 dict for {net_name channel} $source_files {
     close $channel
 }
-if {[llength $far_sites] > 0} {
-    error "no own-net M7 strap within $bump_reach um and M6 strap within 2 um of: $far_sites"
+if {[llength $thin_sites] > 0} {
+    error "landing windows with fewer than 16 feed points: $thin_sites"
 }
 
 # The same feed points as sign-off power sources.
 set sources_file [open $results/power_sources.toml w]
+puts $sources_file "# Bump feed points, generated by flow/pdn.tcl\n\n\[power\]"
 dict for {net_name points} $feeds {
-    puts $sources_file "sources.$net_name = \[[join $points {, }]\]"
+    puts $sources_file "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
 }
 close $sources_file
 

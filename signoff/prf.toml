@@ -1,4 +1,4 @@
-include = "signoff/prf.limits.toml"
+include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml"]
 design = "design.json"
 
 # The layout folder can be pointed at a saved copy with -D layout=FOLDER.
@@ -123,9 +123,8 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
 
 # POWER
-# Each bump feeds the own-net M7 straps of its bundle within 4 um of the site, at the crossing
-# with the nearest own-net M6 strap (flow/pdn.tcl writes the same points to build/pnr/bumps.csv).
-# The points follow the frozen outline.
-[power]
-sources.VDD = [["M7", 16.128, 19.680], ["M7", 17.536, 19.680], ["M7", 18.944, 19.680], ["M7", 20.352, 19.680], ["M7", 21.760, 19.680], ["M7", 23.168, 19.680], ["M7", 16.128, 99.680], ["M7", 17.536, 99.680], ["M7", 18.944, 99.680], ["M7", 20.352, 99.680], ["M7", 21.760, 99.680], ["M7", 23.168, 99.680], ["M7", 56.128, 59.680], ["M7", 57.536, 59.680], ["M7", 58.944, 59.680], ["M7", 60.352, 59.680], ["M7", 61.760, 59.680], ["M7", 63.168, 59.680], ["M7", 96.128, 19.680], ["M7", 97.536, 19.680], ["M7", 98.944, 19.680], ["M7", 100.352, 19.680], ["M7", 101.760, 19.680], ["M7", 103.168, 19.680], ["M7", 96.128, 99.680], ["M7", 97.536, 99.680], ["M7", 98.944, 99.680], ["M7", 100.352, 99.680], ["M7", 101.760, 99.680], ["M7", 103.168, 99.680], ["M7", 136.128, 59.680], ["M7", 137.536, 59.680], ["M7", 138.944, 59.680], ["M7", 140.352, 59.680], ["M7", 141.760, 59.680], ["M7", 143.168, 59.680], ["M7", 176.128, 19.680], ["M7", 177.536, 19.680], ["M7", 178.944, 19.680], ["M7", 180.352, 19.680], ["M7", 181.760, 19.680], ["M7", 183.168, 19.680], ["M7", 176.128, 99.680], ["M7", 177.536, 99.680], ["M7", 178.944, 99.680], ["M7", 180.352, 99.680], ["M7", 181.760, 99.680], ["M7", 183.168, 99.680]]
-sources.VSS = [["M7", 16.832, 60.320], ["M7", 18.240, 60.320], ["M7", 19.648, 60.320], ["M7", 21.056, 60.320], ["M7", 22.464, 60.320], ["M7", 23.872, 60.320], ["M7", 56.832, 20.320], ["M7", 58.240, 20.320], ["M7", 59.648, 20.320], ["M7", 61.056, 20.320], ["M7", 62.464, 20.320], ["M7", 63.872, 20.320], ["M7", 56.832, 100.320], ["M7", 58.240, 100.320], ["M7", 59.648, 100.320], ["M7", 61.056, 100.320], ["M7", 62.464, 100.320], ["M7", 63.872, 100.320], ["M7", 96.832, 60.320], ["M7", 98.240, 60.320], ["M7", 99.648, 60.320], ["M7", 101.056, 60.320], ["M7", 102.464, 60.320], ["M7", 103.872, 60.320], ["M7", 136.832, 20.320], ["M7", 138.240, 20.320], ["M7", 139.648, 20.320], ["M7", 141.056, 20.320], ["M7", 142.464, 20.320], ["M7", 143.872, 20.320], ["M7", 136.832, 100.320], ["M7", 138.240, 100.320], ["M7", 139.648, 100.320], ["M7", 141.056, 100.320], ["M7", 142.464, 100.320], ["M7", 143.872, 100.320], ["M7", 176.832, 60.320], ["M7", 178.240, 60.320], ["M7", 179.648, 60.320], ["M7", 181.056, 60.320], ["M7", 182.464, 60.320], ["M7", 183.872, 60.320]]
+# The bump feed points are in signoff/prf.bumps.toml, which flow/pdn.tcl writes: each bump
+# feeds every M7 strap of its landing window where an M6 strap of its net crosses it.
+[[rebuilt]]
+committed = "signoff/prf.bumps.toml"
+built = "build/pnr/power_sources.toml"

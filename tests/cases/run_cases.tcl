@@ -47,6 +47,15 @@ close $channel
 expect "tech set-up, kit as installed" 1 {12 blocks removed} [list tclsh flow/tech/make_tech.tcl $platform $cases/tech_good]
 expect "tech set-up, a kept via on M8" 0 {unexpected set of removed blocks} [list tclsh flow/tech/make_tech.tcl $kit $cases/tech_bad]
 
+# LANDING WINDOWS
+# Windows wider than the bump pitch overlap, so the grid step must stop.
+set window_cases $cases/windows
+file mkdir $window_cases
+file delete $window_cases/floorplan.odb
+file link -symbolic $window_cases/floorplan.odb [file normalize $::env(FLOORPLAN_ODB)]
+expect "landing windows, wider than the pitch" 0 {landing window holds M7 of the other net} \
+    [list env RESULTS_DIR=$window_cases BUMP_WINDOW=44 {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
+
 # FLOORPLAN AND SCAN
 set check [list openroad -exit -no_splash scripts/check_floorplan.tcl]
 expect "floorplan, placed design" 1 {check_floorplan: all passed} $check
