@@ -13,3 +13,29 @@ image: $(PNR_DIR)/place.png
 $(PNR_DIR)/place.png: $(PLACED_DEF) $(FLOW_DIR)/image.tcl
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -exit $(FLOW_DIR)/image.tcl > $(PNR_DIR)/image.log 2>&1
 	convert $(PNR_DIR)/place_full.png -colors 8 PNG8:$@
+
+# PICTURES BY UNIT
+# These never rebuild the DEF that they read, so that they can be pointed at a saved run
+# with BUILD, or with LAYOUT_DEF and PLACEMENT_DEF.
+LAYOUT_DEF ?= $(PNR_DIR)/final.def
+PLACEMENT_DEF ?= $(PLACED_DEF)
+PICTURE_CPUS ?= $(PNR_CPUS)
+RUN_LABEL ?=
+PICTURE_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+UNIT_PICTURE = taskset -c $(PICTURE_CPUS) python3 scripts/layout_picture.py $(addprefix --lef ,$(PICTURE_LEFS)) \
+	--macro-pattern '$(MACRO_NAME_PATTERN)' --run '$(RUN_LABEL)'
+
+.PHONY: layout-picture placement-picture
+
+# A 32-colour palette keeps each picture under 150 kB.
+layout-picture:
+	@test -f $(LAYOUT_DEF) || { echo "no $(LAYOUT_DEF): build the layout first"; exit 1; }
+	$(UNIT_PICTURE) --stage routed --summary $(PNR_DIR)/layout_units.txt $(LAYOUT_DEF) $(PNR_DIR)/layout_full.png
+	convert $(PNR_DIR)/layout_full.png -dither None -colors 32 PNG8:$(PNR_DIR)/layout.png
+
+placement-picture:
+	@test -f $(PLACEMENT_DEF) || { echo "no $(PLACEMENT_DEF): run the placement first"; exit 1; }
+	$(UNIT_PICTURE) --stage placed --summary $(PNR_DIR)/placement_units.txt $(PLACEMENT_DEF) \
+		$(PNR_DIR)/placement_by_unit_full.png
+	convert $(PNR_DIR)/placement_by_unit_full.png -dither None -colors 32 PNG8:$(PNR_DIR)/placement_by_unit.png
