@@ -26,7 +26,7 @@ PICTURE_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(fla
 UNIT_PICTURE = taskset -c $(PICTURE_CPUS) python3 scripts/layout_picture.py $(addprefix --lef ,$(PICTURE_LEFS)) \
 	--macro-pattern '$(MACRO_NAME_PATTERN)' --run '$(RUN_LABEL)'
 
-.PHONY: layout-picture placement-picture
+.PHONY: layout-picture placement-picture ir-report
 
 # A 32-colour palette keeps each picture under 150 kB.
 layout-picture:
@@ -39,3 +39,17 @@ placement-picture:
 	$(UNIT_PICTURE) --stage placed --summary $(PNR_DIR)/placement_units.txt $(PLACEMENT_DEF) \
 		$(PNR_DIR)/placement_by_unit_full.png
 	convert $(PNR_DIR)/placement_by_unit_full.png -dither None -colors 32 PNG8:$(PNR_DIR)/placement_by_unit.png
+
+# IR REPORT
+# The sign-off run folder and the layout folder are separate, so that any saved run can be reported.
+IR_SIGNOFF_DIR ?= $(BUILD)/signoff/prf
+IR_PNR_DIR ?= $(PNR_DIR)
+IR_REPORT_DIR ?= $(BUILD)/ir_report
+
+ir-report:
+	taskset -c $(PICTURE_CPUS) python3 scripts/ir_report.py --signoff $(IR_SIGNOFF_DIR) --def $(IR_PNR_DIR)/final.def \
+		--bumps $(IR_PNR_DIR)/bumps.csv --windows $(IR_PNR_DIR)/windows.csv $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--macro-mw $(MACRO_POWER_MW) --run '$(RUN_LABEL)' --out $(IR_REPORT_DIR)
+	for full in $(IR_REPORT_DIR)/ir_*_full.png; do \
+		convert $$full -dither None -colors 32 PNG8:$${full%_full.png}.png || exit 1; \
+	done
