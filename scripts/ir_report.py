@@ -148,6 +148,25 @@ def feed_currents(path, squares, layer):
     return [total[index] for index in range(len(squares))]
 
 
+def liberty_macro_power(path, macro_masters):
+    """Power that the macros' own Liberty view gives them in the sign-off run, in W."""
+    total = 0.0
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(header):
+                raise ValueError(f"{path}:{number}: {len(row)} fields, expected {len(header)}")
+            if row[1] in macro_masters:
+                try:
+                    total += float(row[5])
+                except ValueError:
+                    raise ValueError(f"{path}:{number}: cannot read {row[5]}") from None
+    return total
+
+
 def signed_off_def(report, def_path):
     """The DEF must be the one that the sign-off run read."""
     keys = [key for key in report.get("inputs", {}) if os.path.basename(key) == "final.def"]
@@ -341,6 +360,14 @@ def main():
         if abs(reported - figures["ir_drop_mv"]) > 0.05:
             raise ValueError(f"the voltage files give {reported:.2f} mV, report.json {figures['ir_drop_mv']:.2f} mV")
         shares = grid_shares(design, core)
+
+        # The power per macro must be the one that sign-off added to the macros' Liberty power.
+        liberty = 1000 * liberty_macro_power(os.path.join(args.signoff, "power", "instances.tsv"),
+                                             {design.components[name][0] for name in macros})
+        added = figures["macro_power_mw"] - liberty
+        if abs(added - len(macros) * args.macro_mw) > 0.1:
+            raise ValueError(f"sign-off added {added:.1f} mW to the macros' Liberty power, "
+                             f"not {len(macros)} x {args.macro_mw:g} mW")
     except (OSError, ValueError, KeyError, StopIteration) as error:
         print(f"FAIL ir report: {error}")
         return 1
@@ -362,7 +389,7 @@ def main():
     rows = [["total", f"{power:.1f}", "estimate"],
             ["macros", f"{macro_power:.1f}", "estimate"],
             [f"of which added ({macro_count} x {args.macro_mw:g} mW)", f"{assumed:.1f}", "assumed"],
-            ["of which the macro's Liberty view", f"{macro_power - assumed:.1f}", "estimate"],
+            ["of which the macro's Liberty view", f"{liberty:.1f}", "estimate"],
             ["cells, clock tree and ports", f"{power - macro_power:.1f}", ""],
             ["clock tree", f"{figures['clock_power_mw']:.1f}", ""],
             ["leakage", f"{figures['leakage_power_mw']:.1f}", "estimate"]]
