@@ -87,3 +87,11 @@ check-xprop-fails: check-xprop-netlist
 		|| ! grep -q '^X-CHECK opnd_valid 000000x00000' $(XPROP_DIR)/no_reset/sim.log; then \
 		echo "the four-state check missed the register without reset (exit $$status)"; exit 1; fi; \
 	echo "four-state check failed on the register without reset as it must"
+
+# WORKLOAD ACTIVITY
+# run_workload LOG, TOP, FILES, PLUSARGS, leaving the exit status in $$status
+# The cell models set 1ns/10ps, which would carry over into the testbench and round its
+# 0.625 ns half period up to 0.63 ns, so every file is held to 1ns/1ps.
+run_workload = status=0; cd $(CURDIR) && timeout $(CHECK_TIMEOUT_S) taskset -c $(CHECK_CPUS) \
+	$(SIM) sim -nospecify --timescale-override 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	$(3) --top $(2) $(4) > $(1) 2>&1 || status=$$?
