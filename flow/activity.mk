@@ -15,7 +15,7 @@ ACTIVITY_ARGS = $(ACTIVITY_RUN) +period_ns=$(CORE_PERIOD_NS)
 IR_DATABASE ?= $(PLACED_ODB)
 IR_ENV = export ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) ACTIVITY_MIN_SHARE=$(ACTIVITY_MIN_SHARE) IR_DATABASE=$(IR_DATABASE)
 
-.PHONY: activity ir-workload
+.PHONY: activity ir-workload check-ir-fails
 
 $(PLACED_NETLIST): $(PLACED_ODB)
 
@@ -61,3 +61,24 @@ $(PNR_DIR)/ir_workload.rpt: $(PNR_DIR)/ir_workload.inputs
 	grep -a "^activity\|^workload power\|^drop analysis\|^Total power\|^Worstcase IR drop\|^Percentage drop" \
 		$(PNR_DIR)/ir_workload.log > $@
 	@cat $@
+
+# BAD ACTIVITY
+# The drop analysis must stop on a missing file, an empty file and a dump of the clock alone.
+IR_CASES_DIR := $(ACTIVITY_DIR)/cases
+
+check-ir-fails: $(IR_DATABASE)
+	@mkdir -p $(IR_CASES_DIR)
+	@rm -f $(IR_CASES_DIR)/missing.vcd
+	@: > $(IR_CASES_DIR)/empty.vcd
+	@printf '%s\n' '$$timescale 1ps $$end' '$$scope module prf_activity_tb $$end' '$$scope module bench $$end' \
+		'$$scope module dut $$end' '$$var wire 1 ! clk $$end' '$$upscope $$end' '$$upscope $$end' '$$upscope $$end' \
+		'$$enddefinitions $$end' '#0' '0!' '#625' '1!' '#1250' '0!' > $(IR_CASES_DIR)/clock_only.vcd
+	@for case in missing:'is missing or empty' empty:'is missing or empty' clock_only:'of the pins, under'; do \
+		name=$${case%%:*}; message=$${case#*:}; log=$(IR_CASES_DIR)/$$name.log; \
+		if $(IR_ENV) ACTIVITY_VCD=$(IR_CASES_DIR)/$$name.vcd && $(RUN_PNR) $(FLOW_DIR)/ir.tcl > $$log 2>&1; then \
+			echo "FAIL the drop analysis took the $$name activity file"; exit 1; fi; \
+		grep -q "$$message" $$log || { echo "FAIL the $$name activity file stopped the drop analysis elsewhere"; \
+			tail -5 $$log; exit 1; }; \
+		echo "$$name: $$(grep -m1 "$$message" $$log)"; \
+	done
+	@echo "PASS drop analysis refused the missing, empty and clock-only activity files"
