@@ -32,13 +32,13 @@ UNIT_PICTURE = taskset -c $(PICTURE_CPUS) python3 scripts/layout_picture.py $(ad
 layout-picture:
 	@test -f $(LAYOUT_DEF) || { echo "no $(LAYOUT_DEF): build the layout first"; exit 1; }
 	$(UNIT_PICTURE) --stage routed --summary $(PNR_DIR)/layout_units.txt $(LAYOUT_DEF) $(PNR_DIR)/layout_full.png
-	convert $(PNR_DIR)/layout_full.png -dither None -colors 32 PNG8:$(PNR_DIR)/layout.png
+	convert $(PNR_DIR)/layout_full.png -strip -dither None -colors 32 PNG8:$(PNR_DIR)/layout.png
 
 placement-picture:
 	@test -f $(PLACEMENT_DEF) || { echo "no $(PLACEMENT_DEF): run the placement first"; exit 1; }
 	$(UNIT_PICTURE) --stage placed --summary $(PNR_DIR)/placement_units.txt $(PLACEMENT_DEF) \
 		$(PNR_DIR)/placement_by_unit_full.png
-	convert $(PNR_DIR)/placement_by_unit_full.png -dither None -colors 32 PNG8:$(PNR_DIR)/placement_by_unit.png
+	convert $(PNR_DIR)/placement_by_unit_full.png -strip -dither None -colors 32 PNG8:$(PNR_DIR)/placement_by_unit.png
 
 # IR REPORT
 # The sign-off run folder and the layout folder are separate, so that any saved run can be reported.
@@ -51,5 +51,5 @@ ir-report:
 		--bumps $(IR_PNR_DIR)/bumps.csv --windows $(IR_PNR_DIR)/windows.csv $(addprefix --lef ,$(PICTURE_LEFS)) \
 		--macro-mw $(MACRO_POWER_MW) --run '$(RUN_LABEL)' --out $(IR_REPORT_DIR)
 	for full in $(IR_REPORT_DIR)/ir_*_full.png; do \
-		convert $$full -dither None -colors 32 PNG8:$${full%_full.png}.png || exit 1; \
+		convert $$full -strip -dither None -colors 32 PNG8:$${full%_full.png}.png || exit 1; \
 	done

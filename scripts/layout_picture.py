@@ -453,9 +453,19 @@ def analysis(design, masters, macros, cells, label, span, core, pattern):
         if offset > 0:
             nearer_centre = abs(x - centre) < abs((low if x < low else high) - centre)
             pulls.append(1 if nearer_centre else 0)
-    slice_width = width / 64
+    # The south pins are interleaved by data bit, so a bit's slice is the step between bits.
+    bit_x = collections.defaultdict(list)
+    for name, pin in design.pins.items():
+        match = re.match(r"opnd_data\[(\d+)\]$", name)
+        if match and pin["boxes"]:
+            _, x1, _, x2, _ = pin["boxes"][0]
+            bit_x[int(match.group(1)) % 64].append((x1 + x2) / 2 / units)
+    if len(bit_x) < 2:
+        raise ValueError("the DEF has no placed opnd_data pins")
+    centres = sorted(statistics.fmean(values) for values in bit_x.values())
+    slice_width = statistics.median(b - a for a, b in zip(centres, centres[1:]))
     lines += ["", f"crossbar cells with operand ports in their fan-out: {len(offsets)}",
-              f"  slice of one data bit: {slice_width:.2f} um"]
+              f"  slice of one data bit on the south edge: {slice_width:.2f} um"]
     if offsets:
         ordered = sorted(offsets)
         lines += [f"  x offset from the span of their ports: median {statistics.median(ordered):.1f} um, "
