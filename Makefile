@@ -1,5 +1,6 @@
 BUILD ?= build
 JOBS ?= 12
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/prf.toml
 
 include tools/tools.mk
@@ -27,10 +28,11 @@ placed-sims: place
 	$(MAKE) check-shift check-xprop CHECK_NETLIST=$(PLACED_NETLIST)
 
 # FULL SIGN-OFF
-# The sign-off command first, then the own checks on the same database.
+# The sign-off command first, then the own checks on the same database. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, and --release applies the release bars.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/prf || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf || status=1; \
 	$(MAKE) check-floorplan check-gds check-shift check-xprop || status=1; \
 	exit $$status
 
