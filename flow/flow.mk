@@ -182,11 +182,8 @@ check-gds-merge: $(TECH_FILES)
 	@echo "PASS gds merge: refused the macro without layout, took it once allowed"
 
 # STATIC IR DROP OF THE PLACED GRID
-ir: $(PNR_DIR)/ir.rpt
-
-$(PNR_DIR)/ir.rpt: $(PLACED_ODB) $(FLOW_DIR)/ir.tcl
-	$(RUN_PNR) $(FLOW_DIR)/ir.tcl > $(PNR_DIR)/ir.log 2>&1 || { tail -20 $(PNR_DIR)/ir.log; exit 1; }
-	grep -a "^drop analysis\|^Total power\|^Worstcase IR drop\|^Percentage drop" $(PNR_DIR)/ir.log > $@
+# The drop analysis runs at the workload's activity (flow/activity.mk).
+ir: ir-workload
 
 # TRIAL GLOBAL ROUTE
 congestion: $(PNR_DIR)/congestion.log
@@ -210,3 +207,4 @@ check-own: $(TECH_FILES) $(PLACED_DEF)
 
 include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/pictures.mk
+include $(FLOW_DIR)/activity.mk
