@@ -6,7 +6,6 @@ set_propagated_clock [all_clocks]
 
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -20,7 +19,7 @@ proc timing_summary {label} {
 }
 
 # TIMING ON EXTRACTED WIRES
-read_spef $results/route.spef
+read_parasitics $results/route.spef
 timing_summary "routed database"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -64,9 +63,7 @@ write_db $results/eco.odb
 
 # RESULT
 if {$repair} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $results/eco.spef
-    read_spef $results/eco.spef
+    extract_as_signoff eco
     timing_summary "after the ECO"
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -34,6 +34,7 @@ proc report_timing_summary {label} {
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
 global_route -allow_congestion -verbose -congestion_report_file $results/global_route_congestion.rpt
 estimate_parasitics -global_routing
+read_port_budgets
 report_timing_summary "after global route"
 
 # REPAIR ON GLOBAL ROUTES
@@ -65,9 +66,7 @@ if {$violations > 0} {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/route.spef
-read_spef $results/route.spef
+extract_as_signoff route
 report_timing_summary "after detailed route"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
