@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/read_constraints.tcl
 
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $micron)}]
 set macro_master fakeregfile_64x64
 set clock_slew $::env(CLOCK_SLEW_LIMIT)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -14,6 +17,138 @@ set_wire_rc -clock -layer M5
 # ports have time to spare, and an RVT buffer keeps them out of the SLVT share.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 detailed_placement
+
+# CLOCK SINKS AND LEAVES
+proc is_buffer {inst} {
+    string match BUF* [[$inst getMaster] getName]
+}
+
+# Clock gates sit high in the tree, so only registers and macros count as sinks.
+proc is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]}
+}
+
+proc is_register_clock {iterm} {
+    expr {[is_sink $iterm] && [[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+# Nets that reach register clock pins, each with its list of those pins.
+proc register_clock_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[is_register_clock $iterm] && [$iterm getNet] ne "NULL"} {
+                dict lappend nets [$iterm getNet] $iterm
+            }
+        }
+    }
+    return $nets
+}
+
+# CLOCK REGIONS BETWEEN MACROS
+# The core is cut into horizontal bands at the macros' top and bottom edges (with their halos).
+# A band that holds macros is cut again at each macro's side edges, so no region has a macro
+# inside it, and a cluster of one region never reaches across a macro.
+proc merge_spans {spans} {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+        } else {
+            lappend merged [list $low $high]
+        }
+    }
+    return $merged
+}
+
+proc clock_regions {macros halo} {
+    set rows {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        lappend rows [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set regions {}
+    foreach row [merge_spans $rows] {
+        set columns {}
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {[$box yMin] >= [lindex $row 0] && [$box yMax] <= [lindex $row 1]} {
+                lappend columns [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+            }
+        }
+        lappend regions [list $row [merge_spans $columns]]
+    }
+    return $regions
+}
+
+proc region_of {regions x y} {
+    set band 0
+    foreach region $regions {
+        lassign $region row columns
+        lassign $row low high
+        if {$y < $low} {
+            return "band $band"
+        }
+        if {$y <= $high} {
+            set slab 0
+            foreach column $columns {
+                if {$x > [lindex $column 1]} {
+                    incr slab
+                }
+            }
+            return "row $band slab $slab"
+        }
+        incr band
+    }
+    return "band $band"
+}
+
+# LEAVES ACROSS MACROS
+# A leaf net whose pins' bounding box reaches into a macro by more than the halo has sinks on
+# two sides of that macro. Its wire then runs over or around the macro, which costs slew and skew.
+proc leaves_across_macros {block macros halo} {
+    set crossings {}
+    dict for {net sinks} [register_clock_nets $block] {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set x1 [tcl::mathfunc::min {*}$xs]
+        set x2 [tcl::mathfunc::max {*}$xs]
+        set y1 [tcl::mathfunc::min {*}$ys]
+        set y2 [tcl::mathfunc::max {*}$ys]
+        foreach macro $macros {
+            set box [$macro getBBox]
+            set overlap_x [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+            set overlap_y [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+            if {$overlap_x > $halo && $overlap_y > $halo} {
+                lappend crossings [list [$net getName] [llength $sinks] [$macro getName] $overlap_x $overlap_y]
+            }
+        }
+    }
+    return $crossings
+}
+
+proc check_leaves {block macros halo micron} {
+    set crossings [leaves_across_macros $block $macros $halo]
+    foreach crossing $crossings {
+        lassign $crossing net sinks macro overlap_x overlap_y
+        puts [format "leaf %s (%d sinks) reaches %.2f x %.2f um into %s" $net $sinks \
+            [expr {double($overlap_x) / $micron}] [expr {double($overlap_y) / $micron}] $macro]
+    }
+    if {[llength $crossings]} {
+        error [format "%d clock leaves reach into a macro by more than the %.2f um halo" \
+            [llength $crossings] [expr {double($halo) / $micron}]]
+    }
+    puts "clock leaves: none reaches into a macro"
+}
 
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own, clocked apart from the registers
@@ -37,6 +172,46 @@ if {[llength $macros] != 16} {
     error "expected 16 $macro_master instances, found [llength $macros]"
 }
 
+# CLOCK REGIONS
+# Each region of a clock net gets a buffer of its own, so that the tree builder clusters the
+# registers of one region apart from the rest. CTS_LEAF_REGIONS=0 leaves the nets whole.
+set regions [clock_regions $macros $halo]
+set region_master [$db findMaster [lindex $::env(CTS_BUFFERS) end]]
+set region_count 0
+if {$::env(CTS_LEAF_REGIONS)} {
+    dict for {net sinks} [register_clock_nets $block] {
+        set groups {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            dict lappend groups [region_of $regions $x $y] $iterm
+        }
+        if {[dict size $groups] < 2} {
+            continue
+        }
+        dict for {region pins} $groups {
+            set buffer [odb::dbInst_create $block $region_master clock_region_$region_count]
+            set region_net [odb::dbNet_create $block clock_region_$region_count]
+            $region_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $region_net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $pins {
+                lassign [$iterm getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $region_net
+            }
+            $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+            $buffer setPlacementStatus PLACED
+            incr region_count
+        }
+    }
+    detailed_placement
+}
+puts "clock regions: [llength $regions] macro rows, $region_count region buffers"
+
 # CLOCK TREES
 # The clock slew limit is the typical corner's, applied here at the slow one to keep room.
 set_max_transition $clock_slew -clock_path [all_clocks]
@@ -46,16 +221,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO LEAF BUFFERS
-proc is_buffer {inst} {
-    string match BUF* [[$inst getMaster] getName]
-}
-
-# Clock gates sit high in the tree, so only registers and macros count as sinks.
-proc is_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    expr {[$iterm isInputSignal] && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]}
-}
-
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -109,8 +274,6 @@ set leaves [tree_leaves $core_clock_net]
 puts "core clock tree: [llength $leaves] leaf buffers"
 set macro_buffers $::env(MACRO_CLOCK_BUFFERS)
 set pattern $::env(MACRO_NAME_PATTERN)
-set db [ord::get_db]
-set micron [$block getDbUnitsPerMicron]
 set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
 
 foreach macro $macros {
@@ -168,13 +331,11 @@ foreach macro $macros {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+check_leaves $block $macros $halo $micron
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+read_port_budgets
 set_max_transition $clock_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 
@@ -229,4 +390,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # SAVE
+check_leaves $block $macros $halo $micron
 write_db $results/cts.odb
