@@ -8,7 +8,9 @@ with a concrete failing case. For rows 1 to 13 the architecture was
 changed before any RTL was written. Rows 14 and 15 are ring cases that
 came up while the ring's handshakes were detailed. Row 16 records a
 change of the power grid and its bump model, made after the first drop
-analysis of a placed design.
+analysis of a placed design. Rows 17 to 19 came from a reading of that
+grid and bump model against the requirements, the plan and the grid
+script.
 
 Testbench runs are named by their ``+test`` argument. All eleven runs
 named below pass in the sign-off testbench check, with 12 operands per
@@ -202,3 +204,41 @@ check marked "not run yet" has not produced a result.
      - the flow's drop analysis of the current grid (run). Sign-off ir
        on the routed design read 3.22% and 3.15% (run S2), and 2.84% and
        2.75% on the denser grid (run S3).
+   * - 17
+     - Each M7 bundle interleaves VDD and VSS straps 0.16 um apart, and no
+       layer above M7 is left, so only the bump's landing can join the
+       six same-net straps that the bump model of row 16 feeds. At the
+       VDD site (20, 20) those straps lie between x = 16.1 and 23.2 um
+       with five VSS straps between them, so a landing that touches all
+       six shorts the rails. With one strap a bump the drop would be
+       about 4.2% on VDD and 4.4% on VSS.
+     - serious
+     - Under each site a landing window of 24 um on M7 in which every
+       strap is the site's net. The other net's straps stop 0.4 um short
+       of the window and pass under it on M6. Feed points lie only on the
+       straps inside the window, 224 a bump. The flow stops on a window
+       that holds M7 of the other net, and a test case with overlapping
+       windows checks that.
+     - sign-off ir, drc and lvs of the whole run on the redesigned grid
+       (runs/README.rst names it)
+   * - 18
+     - The drop budget counted only the macros' 68.6 mA, while each rail
+       carries about 211 mA at sign-off's 148 mW. The VDD column at
+       x = 100 um is fed only from y = 20 and 100 um, and the margin of
+       run S3 (0.16%) was smaller than the 0.15% the drop moved between
+       placements of one netlist.
+     - serious
+     - The budget in the specification counts the logic current. The
+       flow's drop analysis runs at the workload's activity from a
+       simulation of the placed netlist, and the grid is held to a flow
+       figure of at most 2.7%.
+     - the flow's drop analysis at the workload beside sign-off ir, in the
+       run record of the whole run
+   * - 19
+     - The integration notes quoted stale drop figures and gave no net for
+       each site. If the chip's bump array had the other parity, every
+       source would name the wrong net.
+     - minor
+     - The integration notes give a table of the sites with their nets,
+       the landing window and the drop of the release run.
+     - doc/integration.rst at hand-off

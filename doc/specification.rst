@@ -531,9 +531,10 @@ Power grid
 
 The grid and the signals share M1 to M7. The package bumps sit on a 40 um
 square array whose first site is 20 um in from the lower-left corner of
-the die, with VDD and VSS alternating in a checkerboard. The current die
-holds 15 sites, in rows at y = 20, 60 and 100 um and columns from x = 20
-to 180 um, 8 of them VDD and 7 VSS.
+the die, with VDD and VSS alternating in a checkerboard (VDD where the
+column and row numbers add up to an even number). The die holds 15 sites,
+in rows at y = 20, 60 and 100 um and columns from x = 20 to 180 um, 8 of
+them VDD and 7 VSS.
 
 The layer's width table allows no M6 or M7 shape wider than 0.544 um, so a
 wide strap is built as a bundle of 0.544 um straps. The grid as built:
@@ -542,150 +543,118 @@ wide strap is built as a bundle of 0.544 um straps. The grid as built:
 layer               straps                                    share per net
 ==================  ========================================  ==============
 M1, M2              cell rails
-M5                  pairs of 0.12 um straps every 3.24 um     3.7%
+M5                  pairs of 0.12 um straps every 2.7 um      4.4%
 M5 over macros      pairs every 1.2 um, joined to the
                     macros' M4 stripes
-M6                  pairs of 0.544 um straps on a 1.6 um      8.5%
-                    lattice, every 4th point over the south
-                    strip and the macro band
-M6 north strip      every 3rd point                           11%
+M6                  pairs of 0.544 um straps on a 1.6 um      11%
+                    lattice, at every third point
 M6 at bump rows     every point within 2.4 um of a bump row   34%
 M7 at bump columns  bundle of 16 interleaved pairs, 0.16 um   8.7 um of
                     gaps, 22.4 um wide, centred on the        metal
-                    column
+                    column, one net only inside a landing
+                    window
 M7 midway           bundle of 4 pairs between columns         2.2 um of
                                                               metal
 ==================  ========================================  ==============
 
-M7 as a whole is 27% covered for each net. The M6 share over the band is
-8.5% per net, below the 15 to 20% of the design review (finding 10),
-because M6 is the only horizontal signal layer over the macros and the
-crossbar needs its tracks there. On one fixed placement, M6 at every
-second point over the band lowered the drop by only 0.04%. The dense M6
-rows at the bump rows are kept to 2.4 um on each side, since a wider
-dense band doubled the routing overflow for 0.3% of drop.
+M7 is 53% metal over the core's width, 27% for each net. The gaps inside a
+bundle (0.16 um) are narrower than a signal wire with its spacing to wide
+metal (0.032 + 2 x 0.072 um), so each bundle blocks its whole width: the
+bundles take 135 um of the 195.5 um core width (69%), and 940 of the 3,054
+M7 tracks are left for signals, in four gaps of about 15 um between the
+column and midway bundles. The crossbar's north-south wires use these and
+the M3 and M5 tracks.
 
-The M7 bundles take much of the layer. In the global route the M7 capacity
-fell from 243,000 to 142,000 tracks when the column bundles grew from 12
-to 16 pairs and the midway bundles from 1 to 4, and 42% of what remains is
-used. The overflow of the whole route fell slightly (2,081 against
-2,173), so the global route still finds room for the crossbar. The
-current grid has not been detail-routed yet.
+Landing windows
+---------------
 
-Bump model
-----------
+Nothing above M7 is left to join the straps of a bundle, so only the
+bump's own landing can tie them together, and it must touch one net only.
+Under each site the flow therefore draws a landing window on M7 in which
+every strap is the site's net:
 
-A bump lands on the whole M7 bundle under it. We model it as feed points
-on every own-net M7 strap of the bundle whose centre lies within 4 um of
-the site in x, each at the crossing with the own-net M6 strap nearest the
-site in y. The bundle is symmetric about the site, so each net has six
-such straps, which gives six points a bump, 48 on VDD and 42 on VSS. The
-points lie at most 3.87 um from the site in x and 0.32 um in y.
+* The window is a square of 24 um centred on the site (``BUMP_WINDOW``).
+  A bump at 40 um pitch is about half the pitch across, 20 um, which
+  leaves 20 um between bumps for the solder and underfill. The window adds
+  2 um on each side for the bump's placement tolerance, and at 24 um it
+  spans the whole 22.4 um bundle, so the landing takes all 32 straps of
+  its column.
+* Inside the window the other net's straps are replaced by straps of the
+  site's net. The other net's straps stop 0.4 um short of the window, well
+  over M7's end-of-line spacing, and their current passes under the window
+  on the M6 straps of that net. Pieces left without an M6 crossing are
+  removed.
+* Between the windows of one column (16 um) both nets run interleaved.
+  Each column therefore alternates: the VDD straps run from one VDD window
+  to the next, cut at the VSS window between them, and the VSS straps the
+  other way round.
+* The flow stops if a window holds an M7 shape or V6 cut of the other
+  net. Windows wider than the pitch overlap, and the test cases check that
+  such a grid is refused.
 
-The flow writes these points both for its own drop analysis and as the
-sign-off power sources, and it stops if a site gets none. Their y values
-follow the M6 lattice, which starts at the core's lower edge, so they move
-with the outline.
+The bump is modelled as feed points on every strap inside its window, at
+each crossing with an M6 strap of its net inside the window: 32 straps by
+7 M6 straps, 224 points a bump, 1,792 on VDD and 1,568 on VSS. Every point
+sits on a V6 stack. The flow writes the points both for its own drop
+analysis and as the sign-off power sources (``signoff/prf.bumps.toml``,
+whose committed copy a whole sign-off run compares with the rebuilt one),
+and the window of every site into ``windows.csv``.
 
-Drop along a bundle
--------------------
+Drop budget
+-----------
 
 The specification's limit is 3% per rail, 21 mV at 0.7 V, at the
-workload's power with 3 mW for each macro. The sixteen macros draw
-48 mW, or 68.6 mA on each rail, from a band about 177 um wide and 56.5 um
-tall. We take the kit's layer resistance of about 0.4 ohm per square for
-M7 and 0.38 for M6.
+workload's power with 3 mW for each macro. At the 148 mW that sign-off
+read on the routed design, each rail carries 211 mA: 68.6 mA for the
+sixteen macros in the band and 143 mA for the logic, clock tree included,
+spread over the whole core. The mean density is about 8.9 uA per um2, and
+about twice that over the macro band.
 
-Each column bundle of a net collects the current of a 40 um slice of the
-band, about 15.5 mA, or j = 0.27 mA per um over the band's height. A
-bundle with w um of metal has r = 0.4 / w ohm per um. For a strap fed at
-one end and loaded evenly over a length a, the drop at the far end is
-j r a\ :sup:`2` / 2.
+We take the kit's layer resistance of about 0.4 ohm per square for M7 and
+0.38 for M6. A column bundle has 8.7 um of metal for each net, or
+r = 0.046 ohm per um, and collects the current of a 40 um slice of the
+core, j = 0.36 mA per um on average. Along a column the rail is fed at
+its windows 40 or 80 um apart:
 
-In the checkerboard one rail has only two feeds inside the band, at
-y = 60 um. The other columns of that rail are fed from the bump rows at
-y = 20 and 100 um, which lie 13.5 um below and 10.0 um above the band.
-The current splits where the drops from the two feeds are equal, 27.0 um
-into the band, and the drop there is
+* Where a column has windows of one net 80 um apart (y = 20 and 100 um),
+  the bundle runs 56 um between the window edges and is fed from both
+  ends. The drop at its middle is j r (28 um)\ :sup:`2` / 2 = 6.5 mV,
+  and about twice that on the band's denser current.
+* The 24 um of the column under the other net's window carry no strap of
+  the rail, so its current there comes on M6 from the bundle ends 12 um
+  away and from the midway bundles 20 um away.
+* Around a window the current spreads from 224 points over 24 um. The
+  one-point spreading of earlier grids, about 7 to 9 mV at a bump, falls
+  to well under 1 mV.
 
-``j r (13.5 x 27.0 + 27.0 x 27.0 / 2)``
-
-which is 9.1 mV for the 8.7 um bundle against 20 mV for a 4 um strap. A
-column fed inside the band drops j r (30 um)\ :sup:`2` / 2 = 5.6 mV. The
-bundles therefore leave more than half of the 21 mV to M6, M5, the vias
-and the logic current.
-
-Spreading out of one point
---------------------------
-
-The first version of the grid assumed one feed point a bump on an 8 um
-strap. M7 cannot draw such a strap, and one point a bump on a 0.544 um
-strap of the bundle misses the limit with any grid that leaves room for
-the signals, because the current has to spread out of the point before
-the bundle shares it.
-
-Near a bump the own-net straps of the bundle (39% of M7) and the dense M6
-rows (34% of M6) form a mesh with a pitch of about 1.5 um. It acts as a
-sheet of about
-
-``R_s = sqrt((0.4 / 0.39) x (0.38 / 0.34)) = 1.07 ohm per square``
-
-A current I that leaves a point of such a sheet drops
-I R\ :sub:`s` / (2 pi) x ln(r\ :sub:`2` / r\ :sub:`1`) between the radii
-r\ :sub:`1` and r\ :sub:`2`. A single node of a square mesh behaves like a
-point of about 0.2 times the mesh pitch, here 0.3 um. The six points of
-the bundle model, spread over 8 um across the bundle, act as a contact of
-2 to 4 um. A VDD bump carries about 20.5 mA (115 mW at 0.7 V over 8
-bumps), so one point a bump adds
-
-``20.5 mA x 1.07 / (2 pi) x ln(2 to 4 um / 0.3 um) = 6.6 to 9.0 mV``
-
-to the drop of the bundle model. On one placement the flow measured
-7.6 mV more on VDD and 8.9 mV more on VSS. The bundle model gives about
-20 mV on the current grid, so one point a bump would give 27 to 29 mV
-against the 21 mV limit. More metal helps
-only in proportion to R\ :sub:`s`. On an earlier netlist, twice the M6
-and a third more M7 took the one-point drop from 5.08% to 4.41% and
-doubled the routing overflow.
+This leaves about half of the 21 mV for M6, M5, the vias and the rails.
+To keep margin for placement and ECO changes, which moved the drop by
+0.15% between placements of one netlist, the flow's figure must stay at
+or below 2.7%.
 
 Measured drop
 -------------
 
-The flow's own drop analysis runs on the placed design at TT with 3 mW on
-each macro and the logic power at the timer's default activities, without
-a clock tree, 115 mW in all. The default activities are pessimistic for
-most of the logic, and the clock tree will add power. The macro power is
-the specification's assumption rather than a figure of the macro's
-typical-only view, so every drop figure here is an estimate.
+The flow's own drop analysis runs on the placed design at TT, with the
+activity of the workload run simulated on the placed netlist (every pin
+annotated) and 3 mW added to each macro's own power, as sign-off counts
+it. The placed design has no clock tree yet. The macro power is the
+specification's assumption on top of a typical-only view, so every drop
+figure here is an estimate.
 
-=======================================  ===============  ===============  ==========
-grid and bump model                      VDD              VSS              overflow
-=======================================  ===============  ===============  ==========
-earlier grid (12 + 1 M7 pairs, M5 every  4.58% (32.0 mV)  4.25% (29.8 mV)  2,173
-5.4 um), one point a bump
-earlier grid, bundle feed, same          3.49% (24.4 mV)  2.98% (20.9 mV)  2,146
-placement
-current grid, bundle feed                2.87% (20.1 mV)  2.74% (19.2 mV)  2,081
-=======================================  ===============  ===============  ==========
+=====================================  ========  ===============  ===============
+grid and bump model                    power     VDD              VSS
+=====================================  ========  ===============  ===============
+S2 grid, bundle feed, routed S2        148.2 mW  3.14%            3.28%
+(sign-off on the same layout)          148.4 mW  3.22%            3.15%
+landing windows, placed                142.3 mW  2.24% (15.7 mV)  1.83% (12.8 mV)
+=====================================  ========  ===============  ===============
 
-The overflow is that of the trial global route of the same run. The
-margin on VDD is 0.13%, and the drop moved by about 0.15% between
-placements of the same netlist and grid. The worst spots are in the north
-strip above the top bump row, around (74, 109) um on VDD and (93, 110) um
-on VSS, and the channel between banks 2 and 3 at the top of the band
-comes next.
-
-These figures are the flow's own analysis at 115 mW, with default
-activities and no clock tree. On the routed design of run S2, with the
-clock tree, port buffers and the workload's activity, sign-off reads 148
-mW and a drop of 3.22% on VDD and 3.15% on VSS, at the upper macro copies
-of banks 3 and 4 (y about 76 um, between the bump rows at 60 and 100 um).
-That grid missed the 3% limit by about 0.2%. The grid now takes M6 straps at
-every third lattice point everywhere (11% of the layer per net) and M5 pairs
-every 2.7 um. On a clean build of it (run S3) sign-off reads 2.84% on VDD and
-2.75% on VSS at the same 148 mW, and the detailed router needs several times
-longer to close, because the extra metal takes crossbar tracks.
-
+On the routed layout of S2 the flow's figure lies within 0.13% of
+sign-off's, so the flow's analysis can stand for sign-off's while the
+grid is designed. With the landing windows the flow reads 2.24% on VDD,
+0.46% under the 2.7% that the budget keeps as the flow's bar. Sign-off's
+figures for the release layout are in the run records.
 
 Scan
 ====
