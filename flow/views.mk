@@ -1,21 +1,95 @@
 # HAND-OFF VIEWS
-# Each corner is timed in a session of its own, so that no view takes another corner's delays.
-VIEW_INPUTS := $(PNR_DIR)/final.odb $(VIEW_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/read_corners.tcl
-RUN_VIEWS = @mkdir -p $(VIEWS_DIR); cd $(CURDIR) && TIMING_CORNERS="$(1) $(1)" taskset -c $(PNR_CPUS) $(PNR) -exit \
-	$(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+BUMP_WINDOWS ?= $(PNR_DIR)/windows.csv
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+# The output tables are interpolated between 2.88 and 5.76 fF around the 4 fF load, which leaves
+# up to 1 ps at SS. 2 ps is a quarter of the hold uncertainty.
+LIBERTY_TOLERANCE_PS ?= 2.0
+VIEW_CPUS ?= $(PNR_CPUS)
+export BUMP_WINDOWS
 
-views: $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN_NAME).gds
+MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+CONSTRAINT_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+LAYOUT_VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v
+PUBLISHED_VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(MODEL_VIEWS)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef &: $(VIEW_INPUTS)
-	$(call RUN_VIEWS,SS)
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef &: $(VIEW_INPUTS)
-	$(call RUN_VIEWS,FF)
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_TT.lib $(VIEWS_DIR)/$(DESIGN_NAME)_TT.spef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
-		$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEW_INPUTS)
-	$(call RUN_VIEWS,TT)
-
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(PNR_DIR)/final.gds
+# run_view LOG NAME, SETTINGS, COMMAND
+define run_view
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cd $(CURDIR) && $(2) taskset -c $(VIEW_CPUS) $(3) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: publish-views check-views
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).spef $(LAYOUT_VIEWS) $(CONSTRAINT_VIEWS) $(MODEL_VIEWS)
+
+# INPUTS
+# A final layout that is missing is built first. One that exists is taken as it stands, so that
+# the views of a saved database can be made without the stages before it.
+VIEW_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/views.inputs: FORCE $(filter-out $(wildcard $(VIEW_LAYOUT)),$(VIEW_LAYOUT))
+	$(call stamp,$@,$(VIEW_LAYOUT) $(BUMP_WINDOWS) $(TECH_DIR)/set_rc.tcl $(FLOW_DIR)/views.tcl \
+		$(FLOW_DIR)/read_corners.tcl $(VIEW_SDC),$(FILL_CELLS) $(VIEW_CORNERS))
+
+# GDS
+# The layout is copied only once it is seen to hold nothing on V7 or above.
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/views.inputs
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/final.gds $@.tmp
+	python3 scripts/check_gds_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $@.tmp
+	mv $@.tmp $@
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEWS_DIR)/views.inputs
+	$(call run_view,parasitics,VIEW_STEP=parasitics,openroad -exit -no_splash -threads $(NUM_THREADS))
+
+# NETLISTS AND ABSTRACT
+$(LAYOUT_VIEWS) &: $(VIEWS_DIR)/views.inputs
+	$(call run_view,layout,VIEW_STEP=layout,$(PNR) -exit)
+
+# CONSTRAINTS BY MODE
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	$(call run_view,constraints_$*,VIEW_STEP=constraints VIEW_MODE=$* MODE_SDC=$< TIMING_CORNERS="SS SS FF FF",$(PNR) -exit)
+
+# TIMING MODELS BY CORNER
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	$(call run_view,model_$*,VIEW_STEP=model TIMING_CORNERS="$* $*",$(PNR) -exit)
+
+# LIBERTY READ-BACK
+# The block's own port timing at each corner, under the hand-off constraints without driving cells
+$(VIEW_CHECK_DIR)/block_%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef scripts/compare_liberty.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	cd $(CURDIR) && COMPARE_ROLE=block TIMING_CORNERS="$* $*" HANDOFF_SDC=$< PORT_TABLE=$@ \
+		taskset -c $(VIEW_CPUS) $(PNR) -exit scripts/compare_liberty.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
+
+# compare_model LIBERTY, CORNER, LOG
+compare_model = cd $(CURDIR) && COMPARE_ROLE=model VIEW_CORNER=$(2) LIBERTY=$(1) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	PORT_TABLE=$(VIEW_CHECK_DIR)/block_$(2).tsv TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) WORK_DIR=$(VIEW_CHECK_DIR) \
+	taskset -c $(VIEW_CPUS) sta -no_splash -threads 1 -exit scripts/compare_liberty.tcl > $(3) 2>&1
+
+# Every good model must pass, and a model with one setup arc made slower must fail on that port.
+SLOWED_PORT := req_tag[40]
+SLOWED_BY_PS := 5
+check-views: $(MODEL_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/block_$(corner).tsv)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		$(call compare_model,$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib,$$corner,$(VIEW_CHECK_DIR)/model_$$corner.log) || status=1; \
+		grep -E '^(PASS|FAIL) liberty' $(VIEW_CHECK_DIR)/model_$$corner.log || { tail -5 $(VIEW_CHECK_DIR)/model_$$corner.log; status=1; }; \
+	done; exit $$status
+	tclsh tests/cases/views/slow_arc.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEW_CHECK_DIR)/bad_SS.lib \
+		'$(SLOWED_PORT)' $(SLOWED_BY_PS)
+	@status=0; $(call compare_model,$(VIEW_CHECK_DIR)/bad_SS.lib,SS,$(VIEW_CHECK_DIR)/bad_SS.log) || status=$$?; \
+	grep -E '^(FAIL|PASS) liberty' $(VIEW_CHECK_DIR)/bad_SS.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL liberty SS' $(VIEW_CHECK_DIR)/bad_SS.log \
+		|| ! grep -qF 'MISS $(SLOWED_PORT) setup' $(VIEW_CHECK_DIR)/bad_SS.log; then \
+		echo "the read-back missed the slowed arc of $(SLOWED_PORT)"; exit 1; fi; \
+	echo "the read-back failed the model with the slowed arc of $(SLOWED_PORT), as it must"
+
+# PUBLISHED VIEWS
+# The committed abstract and models are copies of the built ones, taken only after the read-back.
+publish-views: check-views
+	@mkdir -p views
+	cp $(PUBLISHED_VIEWS) views/
