@@ -4,7 +4,8 @@
 
 The block is delivered as one hard macro, ``prf``, placed once under each
 of the chip's eight cores. It is built flat and has no inner partitions.
-Its ports and behaviour are defined in the interface document.
+Its ports and their cycle behaviour are defined in the interface
+document, and its construction in the specification.
 
 The block is built with ``QUEUE_DEPTH`` 6, so the ring's DEPTH register
 resets to 6 and clamps written limits to 1 to 6.
@@ -13,8 +14,7 @@ resets to 6 and clamps written limits to 1 to 6.
 Outline
 =======
 
-The outline was fixed at RTL freeze from the netlist of the frozen RTL,
-so that cells and macros fill 48% of the core:
+The outline was fixed at RTL freeze.
 
 =====  ==================
 item   size
@@ -23,72 +23,55 @@ core   195.48 x 121.77 um
 die    197.64 x 123.93 um
 =====  ==================
 
-The die adds a margin of 1.08 um on every side of the core.
+The die adds 1.08 um on every side of the core. Every signal and supply
+shape lies on M1 to M7.
 
 
-Views
-=====
+Pins
+====
 
-Every view is built by ``make`` from the repository and the installed kit.
-None of them is kept in the repository.
+All 1,428 signal pins sit on the die edge, 0.24 um deep. The east edge
+has none.
 
-=================  ==========================================================
-view               content
-=================  ==========================================================
-GDS                routed layout merged with the macro layouts, no shape on
-                   V7 or above
-LEF                abstract with the signal pins, the M7 power straps and
-                   obstructions on M1 to M7 over the whole outline
-Liberty            timing model per corner: SS (0.63 V, 100 C) and FF
-netlist            routed Verilog netlist after scan insertion
-SPEF               extracted parasitics of the routed netlist, per corner
-SDC                ``func`` and ``shift`` constraints
-=================  ==========================================================
+=====  =====  ========================================================  =====
+edge   pins   ports                                                     layer
+=====  =====  ========================================================  =====
+north  132    ``req_valid``, ``req_tag``, ``hold``                      M5
+south  1,184  ``opnd_valid``, ``opnd_tag``, ``opnd_data``,              M3, M5
+              ``wb_valid``, ``wb_tag``, ``wb_data``
+west   112    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,         M4
+              ``ring_in_*``, ``ring_out_*``, ``scan_en``,
+              ``test_mode``, ``scan_in``, ``scan_out``
+=====  =====  ========================================================  =====
 
-The Liberty models are written from constraints without the driving cells
-of the slow library, so that the clock port's driver is not counted into
-every arc. They contain no arc through a macro, because every port is
-registered, but the block's own closure rests on the macro's typical-only
-timing, so its internal margins are estimates.
+The south pins are interleaved by bit. For each bit position the twelve
+operand bits and the four writeback bits sit together, with bit 0 at the
+west, and the valids and tags are in the middle of the edge. Consecutive
+south pins alternate between M5 and M3. The north pins are in port order
+from west to east.
 
+Each input must be driven by a ``BUFx2_ASAP7_75t_L`` or stronger, and each
+output sees no more than 4 fF.
 
-Ports and budgets
-=================
+=======================================  ============  =====================
+ports                                    clock         budget outside
+=======================================  ============  =====================
+``req_valid``, ``req_tag``               ``clk``       680 ps in
+``hold``                                 ``clk``       500 ps out
+``wb_valid``, ``wb_tag``, ``wb_data``    ``clk``       625 ps in
+``opnd_valid``, ``opnd_tag``,            ``clk``       560 ps out
+``opnd_data``
+``ring_in_valid``, ``ring_in_data``      ``ring_clk``  4 ns in
+``ring_out_valid``, ``ring_out_data``    ``ring_clk``  4 ns out
+=======================================  ============  =====================
 
-=======  =========================================  ============  ===========
-edge     ports                                      clock         budget
-=======  =========================================  ============  ===========
-north    ``req_valid``, ``req_tag``                 ``clk``       680 ps in
-north    ``hold``                                   ``clk``       500 ps out
-south    ``wb_valid``, ``wb_tag``, ``wb_data``      ``clk``       625 ps in
-south    ``opnd_valid``, ``opnd_tag``,              ``clk``       560 ps out
-         ``opnd_data``
-west     ``ring_in_valid``, ``ring_in_data``        ``ring_clk``  4 ns in
-west     ``ring_out_valid``, ``ring_out_data``      ``ring_clk``  4 ns out
-west     ``clk``, ``rst_n``, ``ring_clk``,          \-            \-
-         ``ring_rst_n``
-west     ``scan_en``, ``test_mode``, ``scan_in``,   ``shift``     \-
-         ``scan_out``
-=======  =========================================  ============  ===========
-
-The budget is the delay outside the block, counted from the mean clock
-arrival at the block's port registers. It assumes that the neighbouring
-units' registers see the same arrival, so the chip's clock tree must
-balance the block's insertion delay, given in its Liberty model, against
-the core's. The block expects each input driven by a ``BUFx2_ASAP7_75t_L``
-or stronger, and each output to see no more than 4 fF. Minimum input and
-output delays are 0 ps, and the hold uncertainty is 8 ps.
-
-The south edge holds 1,184 pins interleaved by bit. For each bit position
-the twelve operand bits and the four writeback bits sit together, with
-bit 0 at the west, and the valids and tags are in the middle of the edge.
-Consecutive south pins alternate between M5 and M3. Requests and holds
-are on the north edge on M5, in port order from west to east, and the
-west pins are on M4.
+A budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. Minimum input and output delays are
+0 ps. The clock uncertainty is 38 ps for setup and 8 ps for hold.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 =================  =========  ================================================
 signal             rate       use
@@ -96,94 +79,301 @@ signal             rate       use
 ``clk``            800 MHz    core clock, run 1:1 with the LPDDR5 command
                               clock
 ``ring_clk``       100 MHz    ring clock, asynchronous to ``clk``
-``rst_n``          async      core reset, active low
-``ring_rst_n``     async      ring reset, active low
 =================  =========  ================================================
 
-Both resets may assert at any time and are synchronized inside the block.
-Each domain may be reset alone. After a core reset the block keeps
-``hold`` high for about 52 core cycles after ``rst_n`` rises, until it
-has fetched its settings from the ring, and the issue queue must wait for
-it. A core reset does not clear the register contents. The effects and the first accepted cycle of
-each port are given in the interface document.
+Each clock has its own tree inside the block. We read its insertion delay
+from the views built from the S3 database: the mean arrival at the
+registers, which the port budgets count from, and the Liberty model's
+clock tree arcs at a sharp input edge, with the block's 5% derates. The
+hand-off step finds the mean at SS and FF only.
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
-``test_mode`` at 1. The twelve scan chains are balanced within 10%.
+============  ======  ============  ==============  ==============
+clock         corner  mean arrival  model, least    model, most
+============  ======  ============  ==============  ==============
+``clk``       SS      253.3 ps      219.0 ps        282.7 ps
+``clk``       TT      \-            163.5 ps        219.9 ps
+``clk``       FF      155.8 ps      132.0 ps        184.5 ps
+``ring_clk``  SS      73.9 ps       52.0 ps         63.7 ps
+``ring_clk``  TT      \-            38.7 ps         49.4 ps
+``ring_clk``  FF      45.2 ps       31.3 ps         41.8 ps
+============  ======  ============  ==============  ==============
+
+For ``ring_clk`` the mean arrival lies above the model's latest arc. The
+mean is the one that sign-off's port budgets use, and we have not found
+which registers the model's arcs leave out.
+
+The budgets assume that the neighbouring units' registers see the same
+clock edge as the block's registers at their mean. The chip's tree must
+therefore reach the block's ``clk`` pin earlier than the issue queue's and
+the execution units' registers by the mean arrival, at each corner. The
+ring budgets leave 2 ns for the wire between two blocks and the skew of
+``ring_clk`` between them, so its tree needs no balancing against the
+block's insertion delay beyond that.
 
 
-Ring chaining
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each may be
+asserted at any time, in mid-traffic and alone, and each is released
+inside the block through a two-flop synchronizer on its own clock, so the
+chip needs no synchronizer of its own. The wire from each reset pin to its
+synchronizer is bounded to one core period.
+
+After a reset the domain keeps its handshakes with the other domain quiet
+for a fixed period, so that a short reset neither loses nor doubles a
+settings or snapshot transfer:
+
+======  ========================  =============================================
+domain  quiet period              first accepted transfer after the reset
+======  ========================  =============================================
+core    48 core cycles (E3 to     writeback at E3, ``hold`` low from E53,
+        E50)                      read request at E54
+ring    4 ring cycles             ring word at R3, settings sent to the core
+                                  at R7
+======  ========================  =============================================
+
+E1 and R1 are the first edges at which the reset pin is sampled high. A
+core reset keeps the register contents, clears the queues, and holds
+``hold`` high until the core has fetched the ring's settings, so the issue
+queue must wait for ``hold`` to fall. A ring reset alone restores the
+default settings, and the core's traffic goes on with ``hold`` unaffected.
+
+
+Register ring
 =============
 
-The eight blocks form one ring, each block's ``ring_out_*`` feeding the
-next block's ``ring_in_*``, with the ring master closing the chain. Every
-node adds one ring cycle. The master reaches the node at position h
-(0 to 7, 0 the first after the master) with hop count h. Replies and
-acknowledges leave with hop count 7 and pass every later node, arriving
-at the master with hop count h. The chain must therefore hold no more
-than eight nodes. Each hop between blocks is timed as a 4 ns output and a
-4 ns input budget on a 10 ns clock, which leaves 2 ns for the wire between
-two blocks and the ring clock's skew.
+The eight blocks form one ring. Each block's ``ring_out_*`` feeds the next
+block's ``ring_in_*``, and the ring master closes the chain. Every node
+adds one ring cycle.
+
+=======  ===========  ==========================================================
+bits     field        values
+=======  ===========  ==========================================================
+39:37    hop count    0 to 7
+36:35    command      0 read, 1 write, 2 read reply, 3 write acknowledge
+34:32    address      register address, 0 to 7
+31:0     data         write data, or the register value in a reply
+=======  ===========  ==========================================================
+
+The master reaches the node at position h of the chain (0 is the first
+after the master) with hop count h. Each node takes a read or write with
+hop count 0 and passes every other word with its count decremented. A
+reply leaves with hop count 7, passes the 7-h nodes behind it and reaches
+the master with hop count h. The chain must therefore hold no more than
+eight nodes, and a request whose hop count exceeds the nodes left returns
+to the master unanswered.
 
 
 Power
 =====
 
-The package bumps land on M7 over the block, on a 40 um square array whose
-first site is 20 um in from the die's lower-left corner, with VDD and VSS
-alternating in a checkerboard. Under every column of sites the block has
-a bundle of 16 interleaved pairs of 0.544 um M7 straps, 22.4 um wide and
-centred on the column, and a bundle of 4 pairs midway between columns.
-These straps are the power pins of the LEF. The chip places the block so
-that the array's sites fall on the centres of the bundles, and draws no
-grid of its own over the block.
+Both rails are named ``VDD`` and ``VSS``. The package bumps land on M7
+over the block, on a 40 um array whose first site is 20 um in from the
+die's lower-left corner, with VDD where the column and row numbers add up
+to an even number. Each site has a landing window on M7 in which every
+strap belongs to the site's rail (see the specification, section Power
+grid). The LEF's supply pins are these straps, clipped to the windows.
 
-No M7 shape may be wider than 0.544 um, so a bump lands on several
-straps. The block's drop figures assume that each bump feeds every strap
-of its own net whose centre lies within 4 um of the site in x, six straps
-a bump. The bump's landing must therefore connect to all of them. A bump
-that feeds a single strap adds about 8 mV, which the block's margin
-cannot absorb (see the specification, section Power grid).
+=====  =====  ======  ============================  ==============
+x um   y um   rail    window (x, y in um)           static drop
+=====  =====  ======  ============================  ==============
+20     20     VDD     8 to 32, 8 to 32              see runs/
+60     20     VSS     48 to 72, 8 to 32             see runs/
+100    20     VDD     88 to 112, 8 to 32            see runs/
+140    20     VSS     128 to 152, 8 to 32           see runs/
+180    20     VDD     168 to 192, 8 to 32           see runs/
+20     60     VSS     8 to 32, 48 to 72             see runs/
+60     60     VDD     48 to 72, 48 to 72            see runs/
+100    60     VSS     88 to 112, 48 to 72           see runs/
+140    60     VDD     128 to 152, 48 to 72          see runs/
+180    60     VSS     168 to 192, 48 to 72          see runs/
+20     100    VDD     8 to 32, 88 to 112            see runs/
+60     100    VSS     48 to 72, 88 to 112           see runs/
+100    100    VDD     88 to 112, 88 to 112          see runs/
+140    100    VSS     128 to 152, 88 to 112         see runs/
+180    100    VDD     168 to 192, 88 to 112         see runs/
+=====  =====  ======  ============================  ==============
+
+The windows follow the specification's 24 um square. The views take them
+from ``windows.csv``, which the power grid step writes.
+
+A bump landing must join every strap inside its window, because nothing
+above M7 joins the straps of a bundle. The chip draws no grid of its own
+over the block.
+
+=========  =======================  ===========================================
+mode       power                    source
+=========  =======================  ===========================================
+``func``   148 mW                   sign-off of S3 at TT, workload activity,
+                                    3 mW added per macro
+``shift``  not measured
+=========  =======================  ===========================================
 
 The block is specified for a static drop of at most 3% per rail (21 mV at
-0.7 V), measured from the M7 feed points, at the workload's power with
-3 mW per macro. The flow's own analysis of the placed design gives 2.87%
-on VDD and 2.74% on VSS, with default activities and no clock tree. These
-are estimates, and the sign-off drop check has not run on this grid yet.
-The drop in the package and bumps is outside this figure.
-If the chip's grid lies between a bump and the block, the two drops add,
-and the 3% must be shared between the levels.
+0.7 V), measured from the bumps. If the chip's grid lies between a bump
+and the block, the two drops add, and the 3% must be shared between the
+levels. The macro's power comes from a typical-only view, so the power
+and drop figures are estimates.
 
 
-Metal stack
+Views
+=====
+
+``make views`` builds every view from the final layout into
+``build/views``. ``make publish-views`` runs the Liberty read-back below and
+then copies the abstract and the timing models into ``views/``, where they
+are committed.
+
+================  ======================  ===================================  ========
+view              file                    content                              size
+================  ======================  ===================================  ========
+GDS               ``prf.gds``             routed layout merged with the cell   156 MB
+                                          and macro layouts, checked for no
+                                          shape on V7 or above
+LEF               ``prf.lef``             size, signal pins, supply pins on    228 kB
+                                          M7 in the landing windows,
+                                          obstructions on M1 to M7 over the
+                                          whole die
+Liberty           ``prf_SS.lib``,         timing model of the ``func`` mode    3.9 MB
+                  ``prf_TT.lib``,         at one corner each                   each
+                  ``prf_FF.lib``
+netlist           ``prf.v``,              routed netlist without fill cells,   9.0 MB,
+                  ``prf_pg.v``            without and with supply              11.1 MB
+                                          connections
+SPEF              ``prf.spef``            extracted parasitics                 210 MB
+SDC               ``prf_func.sdc``,       constraints by mode, with port       4 kB
+                  ``prf_shift.sdc``       delays as numbers                    each
+================  ======================  ===================================  ========
+
+The Liberty corners are those of the kit's libraries: SS at 0.63 V and
+100 C, TT, and FF. Each model is written in a session that loads its corner
+alone, so that no arc takes another corner's clock latency. ASAP7 has one
+set of extraction rules, and sign-off extracts once for all three corners,
+so there is one SPEF. It is extracted from the routed DEF with the same
+rules model and via resistances as at sign-off, and on the S3 database its
+contents equal sign-off's SPEF apart from the header.
+
+Each timing model is written from the ``func`` constraints without the
+driving cells, because a driver named from the slow library would be
+counted into every arc. The models have two conventions that the chip's
+timing must follow:
+
+* The setup and hold arcs already contain the block's derates. The
+  clock-to-output arcs are nominal and take the chip's cell derate like
+  any cell delay. The chip should therefore apply its usual 5% derates to
+  the instance, and no other.
+* The clocks must be propagated. With an ideal clock the timer subtracts
+  the model's clock tree delay from every required time, which made every
+  input look about 220 ps late at SS.
+
+
+Hand-off constraints
+====================
+
+The block's own SDC finds the mean clock arrival with a helper of the
+sign-off installation, so the hand-off SDC gives the port delays as
+numbers instead. Each is the budget moved by the mean clock arrival at the
+block's registers on the final layout, after the clock tree: added for
+inputs, subtracted for outputs. The ``-max`` delays use the arrival at SS
+and the ``-min`` delays the arrival at FF (table above), because setup is
+signed off at SS and FF has the least latency. For example, the request
+ports get ``-max`` 680 + 253.3 = 933.3 ps and ``-min`` 0 + 155.8 ps. The
+rest of each mode's file, exceptions and their reasons included, is
+copied unchanged, and ``set_propagated_clock`` is added.
+
+Sign-off times each budget against the register nearest the mean, with
+that register's own early or late arrival and the common path pessimism
+removed. The numbers are therefore not exact at every corner: at TT both
+directions are off by the difference between the corners' mean arrivals,
+and at SS and FF they differ from sign-off by the derate on that
+register's clock path.
+
+
+Liberty read-back
+=================
+
+``make check-views`` compares each timing model with the block's own
+timing. The block is timed on the routed database at the model's corner,
+with the SPEF view and the hand-off ``func`` SDC without driving cells.
+The model is timed by the stand-alone timer in a one-instance wrapper,
+with the same SDC less the lines that name inner pins or cells. For every
+port that has a delay, the worst setup and hold slacks of the two must
+agree within 2 ps. Ports under case analysis (``scan_en``, ``test_mode``)
+and the reset ports, which are bounded by a maximum delay rather than a
+port delay, are not compared.
+
+The tolerance is a quarter of the hold uncertainty. The differences come
+from the model's output tables, which are interpolated between 2.88 and
+5.76 fF around the 4 fF load and leave up to 1 ps at SS.
+
+======  ======  ============================  ============================
+corner  checks  worst setup difference        worst hold difference
+======  ======  ============================  ============================
+SS      2,844   0.93 ps (``scan_out[10]``)    0.25 ps (``scan_out[11]``)
+TT      2,844   0.40 ps (``hold[3]``)         0.25 ps (``hold[0]``)
+FF      2,844   0.49 ps (``hold[5]``)         0.19 ps (``hold[0]``)
+======  ======  ============================  ============================
+
+The check also builds a copy of the SS model in which the setup arc of
+``req_tag[40]`` is 5 ps slower (``tests/cases/views/slow_arc.tcl``), and
+passes only if that copy fails:
+
+::
+
+    MISS req_tag[40] setup: block 180.95 ps, model 175.95 ps
+    FAIL liberty SS: 1 misses, 2844 checks on 1422 ports, worst setup difference
+         5.00 ps (req_tag[40]), worst hold difference 0.25 ps (scan_out[11]),
+         tolerance 2.0 ps
+
+Building the views twice from one database gave a byte-identical LEF and
+byte-identical Liberty models, netlists and SDC files.
+
+
+Technology set-up
+=================
+
+The derivative has no M8, M9, V7 or V8. ``flow/tech/make_tech.tcl`` builds
+the reduced technology from the installed kit at build time. It removes
+those four layers and the V9 and Pad layers that stand on them, together
+with every via and via rule that names one of them, and changes nothing
+else. It writes the technology LEF, the track and RC set-up without the
+removed layers, and the KLayout technology for the GDS merge. An
+integrator runs it as
+
+::
+
+    tclsh flow/tech/make_tech.tcl $FLOW_HOME/platforms/asap7 OUT_DIR
+
+or as ``make tech``, which writes to ``build/tech``. The script stops if
+the set of removed blocks differs from the expected one or a kept line
+still names a removed layer. Because the remaining layers and rules are the
+kit's own, the kit's DRC and LVS decks apply unchanged.
+
+
+Not checked
 ===========
 
-The derivative has no M8, M9, V7 or V8. The block routes signals and its
-grid on M1 to M7 only, and its GDS holds no shape on V7 or above. The
-block's LEF obstructs M1 to M7 over its whole outline, so the chip cannot
-route over it. Signals reach the block only at its pins on the north,
-south and west edges. The reduced technology is built at build time from
-the installed kit by the project's set-up script. It removes the four
-layers, and V9 and Pad, which stand on them, and changes nothing else, so
-the kit's DRC and LVS decks apply.
-
-
-Open items
-==========
-
-* The block has not passed sign-off. The whole sign-off run on a clean
-  build (run S2) passed 27 checks, with setup at SS met by 1.0 ps and
-  hold at FF by 10.9 ps, and failed two: static drop and the run record.
-* Static drop was 3.22% on VDD and 3.15% on VSS at 148 mW in S2. The
-  denser grid reads 2.84% and 2.75% (run S3, slack, power and ir only),
-  so the other checks must be repeated on it by the next whole run.
-* The share of the 3% drop between the chip's grid and the block's is
-  not agreed yet. The block alone uses all of it today.
+* The block has not passed sign-off. S2, the last whole sign-off run,
+  passed 27 checks and failed the static drop and the run record. S3
+  repeated only slack, power and drop on a denser grid.
+* The committed LEF and Liberty were built from the S3 database with
+  test windows of 20 um, because the S3 grid predates the landing windows.
+  In it every window is also crossed by 15 straps of the other rail,
+  which the release grid removes. The committed views will be rebuilt from
+  the release layout with ``make publish-views``.
 * The macro's timing and power come from a typical-only view, so the
-  block's internal margins and its IR figures are estimates.
-* The testbench checks that hold stays high through a core reset and
-  that a request in the first cycle after hold falls is accepted, but not
-  the edge at which hold falls (E53, 52 core cycles after ``rst_n``
-  rises).
-* The hand-off views are built by ``make views`` but were not part of
-  run S2, and their Liberty has not been compared with the layout's
-  timing by a check of its own.
+  block's internal margins, its power and its drop figures are estimates.
+  No port path passes through a macro.
+* The ``shift`` SDC is written by the same step as the ``func`` one but
+  is not compared with any model, since only ``func`` has models.
+* The model's setup arcs of ``rst_n`` and ``ring_rst_n`` come from their
+  maximum-delay bound and are not compared with the block.
+* The model's clock tree arcs of ``ring_clk`` lie 10 ps below the mean
+  arrival at SS (see Clocks). The port arcs, which the read-back compares,
+  are not affected.
+* The share of the 3% drop between the chip's grid and the block's is not
+  agreed yet. The block alone uses all of it today.
+* The testbench checks that ``hold`` stays high through a core reset and
+  that a request in the first cycle after ``hold`` falls is accepted, but
+  not the edge at which ``hold`` falls (E53).
