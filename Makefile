@@ -10,7 +10,8 @@ include formal/model.mk
 
 .PHONY: all test bench early placed-sims signoff clean
 
-all: final views
+all: final
+	$(MAKE) views
 
 # FUNCTION CHECKS
 bench:
@@ -30,10 +31,12 @@ placed-sims: place
 # FULL SIGN-OFF
 # The sign-off command first, then the own checks on the same database. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, and --release applies the release bars.
+# The views are made before the run, which compares the published ones with them.
 signoff: final
+	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf || status=1; \
-	$(MAKE) check-floorplan check-gds check-shift check-xprop || status=1; \
+	$(MAKE) check-floorplan check-gds check-shift check-xprop check-views || status=1; \
 	exit $$status
 
 clean:

@@ -128,3 +128,21 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 [[rebuilt]]
 committed = "signoff/prf.bumps.toml"
 built = "build/pnr/power_sources.toml"
+
+# PUBLISHED VIEWS
+# The abstract and the timing models are committed, so each whole run rebuilds and compares them.
+[[rebuilt]]
+committed = "views/prf.lef"
+built = "build/views/prf.lef"
+
+[[rebuilt]]
+committed = "views/prf_SS.lib"
+built = "build/views/prf_SS.lib"
+
+[[rebuilt]]
+committed = "views/prf_TT.lib"
+built = "build/views/prf_TT.lib"
+
+[[rebuilt]]
+committed = "views/prf_FF.lib"
+built = "build/views/prf_FF.lib"
