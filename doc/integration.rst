@@ -271,7 +271,7 @@ timing must follow:
 Hand-off constraints
 ====================
 
-The block's own SDC finds the mean clock arrival with a helper of the
+The block's own SDC finds the mean clock arrival with a procedure of the
 sign-off installation, so the hand-off SDC gives the port delays as
 numbers instead. Each is the budget moved by the mean clock arrival at the
 block's registers on the final layout, after the clock tree: added for
