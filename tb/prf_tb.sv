@@ -1305,6 +1305,115 @@ module prf_tb;
                              first, i, tag, target, board.returned_at(ids[i]) - first));
   endtask
 
+  // Six reads fill bank b, two more reads of b take the places of the first two granted, and
+  // two pairs of other ports read their tags one edge later. The two later reads then wait
+  // behind four older entries, so each pair joins one of them and comes back with it at edge
+  // 8. A port that got an entry of its own as well would get a second operand at edge 9.
+  // Rotation r and swap give every port each role in turn.
+  task automatic crowd_join_trial(int bank, int rotation, bit swap);
+    int ports[READ_PORTS];
+    int base = pick(56);
+    int late_tag[2];
+    int fill_id[6];
+    int late_id[2];
+    int join_id[4];
+    int got[$];
+    int wanted[$] = '{5, 5, 6, 6, 7, 7};
+    int first;
+
+    drain();
+    foreach (ports[i])
+      ports[i] = (i + 4 * rotation) % READ_PORTS;
+    foreach (late_tag[i])
+      late_tag[i] = (bank << 6) | (base + 6 + i);
+    first = core_edge + 1;
+    for (int i = 0; i < 6; i++)
+      read_tag(ports[6 + i], (bank << 6) | (base + i));
+    step();
+    for (int i = 0; i < 6; i++)
+      fill_id[i] = sent_id(ports[6 + i], first);
+    for (int i = 0; i < 2; i++)
+      read_tag(ports[4 + i], late_tag[i]);
+    step();
+    for (int i = 0; i < 2; i++)
+      late_id[i] = sent_id(ports[4 + i], first + 1);
+    for (int i = 0; i < 4; i++)
+      read_tag(ports[i], late_tag[(i / 2) ^ swap]);
+    step();
+    for (int i = 0; i < 4; i++)
+      join_id[i] = sent_id(ports[i], first + 2);
+    step(10);
+
+    foreach (fill_id[i])
+      got.push_back(board.returned_at(fill_id[i]) - first);
+    got.sort();
+    if (got != wanted)
+      board.fail($sformatf("cycle %0d: six reads of bank %0d came back at %p, expected 5 5 6 6 7 7", first, bank, got));
+    foreach (late_id[i])
+      if (board.returned_at(late_id[i]) - first != 8)
+        board.fail($sformatf("cycle %0d: read of bank %0d behind a full queue came back at %0d, expected 8",
+                             first, bank, board.returned_at(late_id[i]) - first));
+    foreach (join_id[i])
+      if (board.returned_at(join_id[i]) - first != 8)
+        board.fail($sformatf("cycle %0d port %0d: read joining a waiting entry of bank %0d came back at %0d, expected 8",
+                             first, ports[i], bank, board.returned_at(join_id[i]) - first));
+  endtask
+
+  // QUEUE AGE PATTERNS
+  // Fixed patterns of reads of one bank, one string a port and one digit a read, each digit
+  // the first edge at which the read may be sent. A port's later reads wait in the queue
+  // behind its earlier ones, which orders the entries by age in many ways. Each pattern runs
+  // from twelve successive cycle counts, so that it meets every port order the design may use
+  // in a cycle. The nine were picked from 4,800 random patterns so that together they leave an
+  // eligible entry with exactly two older eligible entries at every pair of queue positions
+  // that any of those reached. An arbiter that grants a third entry shows there.
+  localparam int AGE_PATTERNS = 9;
+
+  string age_pattern[AGE_PATTERNS][READ_PORTS] = '{
+    '{"023", "01", "1", "2", "", "134", "", "234", "", "", "235", "0"},
+    '{"235", "23", "0", "01", "135", "", "", "1", "", "134", "124", "23"},
+    '{"3", "", "3", "34", "13", "34", "12", "12", "234", "135", "", "0"},
+    '{"134", "", "123", "123", "13", "134", "346", "", "", "", "", ""},
+    '{"", "0", "35", "012", "357", "346", "34", "024", "35", "13", "3", "01"},
+    '{"0", "", "", "134", "12", "", "1", "01", "02", "12", "0", ""},
+    '{"3", "3", "0", "123", "124", "234", "", "013", "", "0", "34", ""},
+    '{"", "", "", "2", "1", "12", "24", "", "234", "134", "0", ""},
+    '{"", "1", "123", "2", "124", "02", "", "1", "0", "0", "", "2"}
+  };
+
+  task automatic age_pattern_trial(int pattern, int bank);
+    bit done[12];
+    foreach (done[i])
+      done[i] = 1'b0;
+    for (int round = 0; round < 12; round++) begin
+      int sent[READ_PORTS];
+      int next_entry = 0;
+      bit left;
+      drain();
+      while (done[(core_edge + 1) % 12])
+        step();
+      done[(core_edge + 1) % 12] = 1'b1;
+      foreach (sent[port])
+        sent[port] = 0;
+      for (int offset = 0; offset < 20; offset++) begin
+        left = 1'b0;
+        for (int port = 0; port < READ_PORTS; port++) begin
+          string reads = age_pattern[pattern][port];
+          if (sent[port] < reads.len() && !plan_read[port] && reads.substr(sent[port], sent[port]).atoi() <= offset) begin
+            read_tag(port, (bank << 6) | next_entry);
+            next_entry++;
+            sent[port]++;
+          end
+          if (sent[port] < reads.len())
+            left = 1'b1;
+        end
+        step();
+        if (!left)
+          break;
+      end
+    end
+  endtask
+
   // MEASUREMENTS
 
   task automatic measure_hot(int bank, output real rate);
@@ -1587,6 +1696,8 @@ module prf_tb;
     end
     for (int trial = 0; trial < 3 * BANKS; trial++)
       twin_trial(trial % BANKS);
+    for (int trial = 0; trial < 6 * BANKS; trial++)
+      crowd_join_trial(trial % BANKS, trial / BANKS / 2, trial / BANKS % 2);
   endtask
 
   task automatic test_duplicates(bit apart);
@@ -1686,6 +1797,12 @@ module prf_tb;
       burst_sizes = '{6, 1 + pick(2), 0, 0};
       burst_trial(pick(BANKS), -1, 0, 1'b1);
     end
+
+    // ages and positions of queue entries
+    watchdog_cycles = core_edge + 40000;
+    for (int pattern = 0; pattern < AGE_PATTERNS; pattern++)
+      for (int bank = 0; bank < BANKS; bank++)
+        age_pattern_trial(pattern, bank);
   endtask
 
   task automatic forward_trial();
@@ -1983,6 +2100,22 @@ module prf_tb;
     drain();
     wait_settings();
     check_settings(1'b1, 1'b1, QUEUE_DEPTH, "after ring reset");
+
+    // with the synchronizers bypassed the ring reset acts straight from the pin
+    ring_write(CTRL, 32'd0);
+    ring_write(DEPTH, 32'd2);
+    wait_settings();
+    test_mode = 1'b1;
+    ring_delay_ns = 2.0;
+    @(posedge ring_clk);
+    ring_action = RESET_ASSERT;
+    ring_step(3);
+    ring_action = RESET_RELEASE;
+    ring_step(3);
+    test_mode = 1'b0;
+    ring_read(CTRL, value);
+    ring_read(DEPTH, value);
+    wait_settings();
   endtask
 
   task automatic test_short_reset();
