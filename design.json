@@ -61,7 +61,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=short_reset +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=model_cases +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -124,6 +124,7 @@ module prf_tb;
   logic [2:0]    ring_depth = 3'(QUEUE_DEPTH);
   int            writes_accepted = 0;
   logic [11:0]   hold_log[256];            // hold as sampled at each edge, by edge % 256
+  logic [63:0]   last_operand[READ_PORTS];
 
   // directed requests and writebacks for the next window
   bit            plan_read[READ_PORTS];
@@ -133,6 +134,8 @@ module prf_tb;
   bit            plan_write[WRITE_PORTS];
   logic [8:0]    plan_write_tag[WRITE_PORTS];
   logic [63:0]   plan_write_data[WRITE_PORTS];
+  bit            stray_read[READ_PORTS];   // driven whatever the reset, and not expected back
+  logic [8:0]    stray_tag[READ_PORTS];
 
   // background traffic
   traffic_t      traffic = TRAFFIC_IDLE;
@@ -175,6 +178,7 @@ module prf_tb;
     for (int port = 0; port < READ_PORTS; port++)
       if (judge && opnd_valid[port] === 1'b1) begin
         operand_total[port]++;
+        last_operand[port] = opnd_data[64 * port +: 64];
         board.operand(port, int'(opnd_tag[9 * port +: 9]), opnd_data[64 * port +: 64], core_edge);
       end
 
@@ -383,6 +387,12 @@ module prf_tb;
         endcase
       end
 
+      if (stray_read[port]) begin
+        req_valid[port] = 1'b1;
+        req_tag[9 * port +: 9] = stray_tag[port];
+        stray_read[port] = 1'b0;
+        continue;
+      end
       req_valid[port] = valid;
       req_tag[9 * port +: 9] = 9'(tag);
       if (valid) begin
@@ -2249,6 +2259,326 @@ module prf_tb;
       board.fail("STATUS[0] not set after writebacks with wrong owner bits");
   endtask
 
+  // MODEL COUNTEREXAMPLES
+  // One case for each broken rule of the protocol models, named after its model run.
+
+  string case_name = "";
+
+  function automatic void case_fail(string text);
+    board.fail($sformatf("%s: %s", case_name, text));
+  endfunction
+
+  function automatic void case_start(string name);
+    case_name = name;
+    $display("CASE %s from cycle %0d", name, core_edge);
+  endfunction
+
+  // Requests sampled at F1 and F1+1, while the hold of the edge before was 0, are dropped.
+  task automatic case_reset_request();
+    int   earlier[4];
+    int   tags[4];
+    int   fall;
+    int   ids[4];
+    int   sample;
+
+    case_start("interface-reset-request");
+    drain();
+    foreach (tags[i])
+      tags[i] = ((2 * i) << 6) | pick(64);
+    core_delay_ns = 0.2;
+    core_action = RESET_ASSERT;
+    stray_read[0] = 1'b1;
+    stray_read[1] = 1'b1;
+    stray_tag[0] = 9'(tags[0]);
+    stray_tag[1] = 9'(tags[1]);
+    step();
+    fall = core_edge;
+    foreach (earlier[port])
+      earlier[port] = operand_total[port];
+    stray_read[2] = 1'b1;
+    stray_read[3] = 1'b1;
+    stray_tag[2] = 9'(tags[2]);
+    stray_tag[3] = 9'(tags[3]);
+    step(6);
+    core_action = RESET_RELEASE;
+    wait_hold_release();
+    step(20);
+    foreach (earlier[port])
+      if (operand_total[port] != earlier[port])
+        case_fail($sformatf("port %0d gave %0d operands after a core reset that dropped its request at F1%s",
+                            port, operand_total[port] - earlier[port], port < 2 ? "" : "+1"));
+    if (hold_log[(fall + 1) % 256][3:0] !== 4'hf)
+      case_fail($sformatf("hold %b on ports 3 to 0 at F1+1, expected 1111", hold_log[(fall + 1) % 256][3:0]));
+
+    // the ports then work as usual
+    foreach (tags[i])
+      read_tag(i, tags[i]);
+    step();
+    sample = core_edge;
+    foreach (ids[i])
+      ids[i] = sent_id(i, sample);
+    step(8);
+    foreach (ids[i])
+      if (board.returned_at(ids[i]) - sample != 5)
+        case_fail($sformatf("port %0d: first read after the reset came back after %0d cycles, expected 5",
+                            i, board.returned_at(ids[i]) - sample));
+  endtask
+
+  // A port whose older read waits sends on every edge that hold allows: hold must rise in
+  // time for the three-entry FIFO, and no request may be lost.
+  task automatic case_hold(int bank, int port);
+    int others[$];
+    int ids[$];
+    int first;
+    int blocked = (bank + 1 + pick(7)) % BANKS;
+
+    drain();
+    for (int other = 0; other < READ_PORTS; other++)
+      if (other != port)
+        others.push_back(other);
+    others.shuffle();
+    first = core_edge + 1;
+    for (int i = 0; i < 6; i++)
+      read_tag(others[i], (blocked << 6) | i);
+    step();
+    read_tag(port, (blocked << 6) | 6);
+    step();
+    ids.push_back(sent_id(port, first + 1));
+    for (int offset = 2; offset < 12; offset++) begin
+      if (!plan_read[port] && ids.size() < 5)
+        read_tag(port, (bank << 6) | (8 + offset));
+      step();
+      if (plan_read_edge[port] == first + offset)
+        ids.push_back(plan_read_id[port]);
+    end
+    step(12);
+    if (hold_log[(first + 4) % 256][port] !== 1'b0 || hold_log[(first + 5) % 256][port] !== 1'b1)
+      case_fail($sformatf("port %0d: hold %b, %b at edges 4, 5 with one read waiting, expected 0, 1", port,
+                          hold_log[(first + 4) % 256][port], hold_log[(first + 5) % 256][port]));
+    if (ids.size() != 5)
+      case_fail($sformatf("port %0d: %0d reads sent in ten edges, expected 5", port, ids.size()));
+    foreach (ids[i])
+      if (board.returned_at(ids[i]) < 0)
+        case_fail($sformatf("port %0d: read %0d behind a full request FIFO never came back", port, i));
+  endtask
+
+  // Port q reads T, and port p reads T one edge later, when q's entry is granted.
+  // With join set p also has a read of another bank granted in that cycle, and T is
+  // written at p's edge, so that p must get an entry of its own and the new value.
+  task automatic case_join_granted(int bank, bit with_write);
+    int          tag = (bank << 6) | pick(64);
+    int          other = (bank + 1 + pick(7)) % BANKS;
+    int          ports[$];
+    int          q_id;
+    int          p_id;
+    int          older_id;
+    int          first;
+    logic [63:0] value = random_data();
+
+    drain();
+    for (int port = 0; port < READ_PORTS; port++)
+      ports.push_back(port);
+    ports.shuffle();
+    first = core_edge + 1;
+    read_tag(ports[0], tag);
+    if (with_write)
+      read_tag(ports[1], (other << 6) | pick(64));
+    step();
+    q_id = sent_id(ports[0], first);
+    if (with_write)
+      older_id = sent_id(ports[1], first);
+    read_tag(ports[1], tag);
+    if (with_write)
+      write_tag(owner(tag), tag, value);
+    step();
+    p_id = sent_id(ports[1], first + 1);
+    step(8);
+    if (board.returned_at(q_id) - first != 5 || board.returned_at(p_id) - first != 6)
+      case_fail($sformatf("tag %03h on ports %0d and %0d one edge apart came back at %0d and %0d, expected 5 and 6",
+                          tag, ports[0], ports[1], board.returned_at(q_id) - first, board.returned_at(p_id) - first));
+    if (with_write && board.returned_at(older_id) - first != 5)
+      case_fail($sformatf("port %0d: read of bank %0d came back at %0d, expected 5", ports[1], other,
+                          board.returned_at(older_id) - first));
+    if (with_write && last_operand[ports[1]] !== value)
+      case_fail($sformatf("port %0d: tag %03h read at the edge of its writeback returned %016h, expected %016h",
+                          ports[1], tag, last_operand[ports[1]], value));
+  endtask
+
+  // Six reads fill bank f and port a adds one more. Ports a and b then read one tag of
+  // bank g at the same edge: b has nothing pending and must come back after 5 cycles,
+  // a only after its read of f. With fresh set the tag is also written at that edge, so
+  // that b is forwarded and a must not be.
+  task automatic case_pending_pair(int bank, bit fresh);
+    int          full = (bank + 1 + pick(7)) % BANKS;
+    int          tag = (bank << 6) | pick(64);
+    int          ports[$];
+    int          a_older;
+    int          a_id;
+    int          b_id;
+    int          first;
+    logic [63:0] value = random_data();
+
+    drain();
+    for (int port = 0; port < READ_PORTS; port++)
+      ports.push_back(port);
+    ports.shuffle();
+    first = core_edge + 1;
+    for (int i = 0; i < 6; i++)
+      read_tag(ports[2 + i], (full << 6) | i);
+    step();
+    read_tag(ports[0], (full << 6) | 6);
+    step();
+    a_older = sent_id(ports[0], first + 1);
+    read_tag(ports[0], tag);
+    read_tag(ports[1], tag);
+    if (fresh)
+      write_tag(owner(tag), tag, value);
+    step();
+    a_id = sent_id(ports[0], first + 2);
+    b_id = sent_id(ports[1], first + 2);
+    step(12);
+    if (board.returned_at(b_id) - first != 7)
+      case_fail($sformatf("port %0d with nothing pending read tag %03h beside port %0d and came back at %0d, expected 7",
+                          ports[1], tag, ports[0], board.returned_at(b_id) - first));
+    if (board.returned_at(a_id) <= board.returned_at(a_older))
+      case_fail($sformatf("port %0d: read of tag %03h came back at %0d, not after its older read at %0d",
+                          ports[0], tag, board.returned_at(a_id) - first, board.returned_at(a_older) - first));
+    if (fresh && last_operand[ports[0]] !== value)
+      case_fail($sformatf("port %0d: tag %03h read at the edge of its writeback returned %016h, expected %016h",
+                          ports[0], tag, last_operand[ports[0]], value));
+  endtask
+
+  // Every port reads on every edge, two reads a bank an edge, so every read is conflict-free.
+  task automatic case_head_stall();
+    int ids[READ_PORTS][24];
+    int first;
+
+    case_start("sched-head-stall");
+    drain();
+    first = core_edge + 1;
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int port = 0; port < READ_PORTS; port++)
+        read_tag(port, (((port + offset) % BANKS) << 6) | pick(64));
+      step();
+      for (int port = 0; port < READ_PORTS; port++)
+        ids[port][offset] = sent_id(port, first + offset);
+    end
+    step(8);
+    for (int port = 0; port < READ_PORTS; port++)
+      for (int offset = 0; offset < 24; offset++)
+        if (board.returned_at(ids[port][offset]) - first - offset != 5)
+          case_fail($sformatf("port %0d: read sampled at edge %0d came back after %0d cycles, expected 5",
+                              port, first + offset, board.returned_at(ids[port][offset]) - first - offset));
+  endtask
+
+  // The snapshot on its way to the ring when a two-cycle core reset comes is taken whole or not at all.
+  task automatic case_stale_ack();
+    int counts[BANKS];
+    int errors = board.errors;
+
+    case_start("ring-stale-ack");
+    drain();
+    ring_step(20);
+    read_conflicts(counts);
+    snapshot_states.delete();
+    foreach (counts[bank])
+      snapshot_counts[bank] = 16'(counts[bank]);
+    snapshot_push();
+    snapshot_reset_state = 0;
+    snapshot_zero_from = 0.0;
+    foreach (snapshot_floor[register]) begin
+      snapshot_floor[register] = 0;
+      snapshot_last_edge[register] = -10;
+    end
+    snapshot_watch = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      int period;
+      snapshot_trial(trial / 2 - 1, 3 * (trial % 2), period);
+    end
+    snapshot_watch = 1'b0;
+    if (board.errors != errors)
+      case_fail("a CONFLICT read around a two-cycle core reset did not show one whole snapshot");
+  endtask
+
+  // DEPTH written twice, the second time while the first value is on its way to the core.
+  task automatic case_lost_write();
+    int  tickets[2];
+    logic [39:0] word;
+    real rate;
+
+    case_start("ring-lost-write");
+    ring_write(DEPTH, 32'(QUEUE_DEPTH));
+    wait_settings();
+    tickets[0] = ring_issue(0, RING_WRITE, DEPTH, 32'd2);
+    tickets[1] = ring_issue(0, RING_WRITE, DEPTH, 32'd1);
+    foreach (tickets[i])
+      ring_wait(tickets[i], word);
+    wait_settings();
+    measure_hot(pick(BANKS), rate);
+    if (rate > 1.05)
+      case_fail($sformatf("hot bank gave %.2f operands a cycle, so the core kept DEPTH 2 of two writes 2 and 1", rate));
+  endtask
+
+  // A core reset alone with settings other than the defaults.
+  task automatic case_no_request();
+    real rate;
+    int  spread;
+    int  early = NEVER;
+
+    case_start("ring-no-request");
+    set_settings(1'b0, 1'b1, 1);
+    drain();
+    core_delay_ns = 0.3;
+    core_action = RESET_ASSERT;
+    step(5);
+    core_action = RESET_RELEASE;
+    step();
+    wait_hold_release();
+    foreach (hold_release_edge[port])
+      if (hold_release_edge[port] < early)
+        early = hold_release_edge[port];
+    if (early < core_release + 52)
+      case_fail($sformatf("hold fell at E%0d, before the settings can reach the core at E51", early - core_release + 1));
+    measure_hot(pick(BANKS), rate);
+    if (rate > 1.05)
+      case_fail($sformatf("hot bank gave %.2f operands a cycle after the core reset, with DEPTH 1 in the ring", rate));
+    measure_merge(pick(BANKS), spread);
+    if (spread < 12)
+      case_fail($sformatf("twelve reads of one tag came back in %0d cycles after the core reset, with merging off in the ring",
+                          spread));
+    set_settings(1'b1, 1'b1, QUEUE_DEPTH);
+  endtask
+
+  task automatic test_model_cases();
+    watchdog_cycles = core_edge + 40000;
+    case_reset_request();
+
+    case_start("interface-hold");
+    for (int port = 0; port < READ_PORTS; port++)
+      case_hold(port % BANKS, port);
+
+    set_settings(1'b1, 1'b0, QUEUE_DEPTH);
+    case_start("sched-join-granted-drop");
+    for (int bank = 0; bank < BANKS; bank++)
+      case_join_granted(bank, 1'b0);
+    case_start("sched-join-granted-or");
+    for (int bank = 0; bank < BANKS; bank++)
+      case_join_granted(bank, 1'b1);
+    case_start("sched-merge-pending");
+    for (int bank = 0; bank < BANKS; bank++)
+      case_pending_pair(bank, 1'b0);
+
+    set_settings(1'b1, 1'b1, QUEUE_DEPTH);
+    case_start("sched-forward-pending");
+    for (int bank = 0; bank < BANKS; bank++)
+      case_pending_pair(bank, 1'b1);
+    case_head_stall();
+
+    case_stale_ack();
+    case_lost_write();
+    case_no_request();
+  endtask
+
   // RUN
 
   task automatic finish_run();
@@ -2287,6 +2617,7 @@ module prf_tb;
       "ring_reset":  test_ring_reset();
       "short_reset": test_short_reset();
       "random":      test_random();
+      "model_cases": test_model_cases();
       default:       board.fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
