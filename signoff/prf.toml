@@ -146,3 +146,22 @@ built = "build/views/prf_TT.lib"
 [[rebuilt]]
 committed = "views/prf_FF.lib"
 built = "build/views/prf_FF.lib"
+
+# FAULTS
+# Each patch breaks one rule that the design review or the protocol models found, and the
+# testbench must fail with it.
+[[fault]]
+patch = "tests/cases/faults/join_granted_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/settings_not_refetched.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_short_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reply_taken_by_node.patch"
+fails = "bench"
