@@ -188,28 +188,76 @@ Each review finding that the models reach is kept as a broken rule,
 selected by the model's ``FAULT`` constant. ``make model`` runs each one
 and passes only when the checker stops with the expected message.
 
-=========================  =======================================  ==========================================
-run                        broken rule                              message
-=========================  =======================================  ==========================================
-interface-reset-request    a request sampled while hold was low is  request dropped although hold was low
-                           always accepted, reset or not
-interface-hold             hold from the FIFO count before the      request FIFO overflow
-                           edge
-sched-join-granted-drop    a request joins an entry granted in the  pending count matches the queues
-                           same cycle and is dropped
-sched-join-granted-or      the same, ORed into the grant            two grants to one port in one cycle
-sched-merge-pending        ports with reads pending merge           pending count matches the queues
-sched-head-stall           the head stalls while its port has a     conflict-free read later than 5 cycles
-                           read queued before grants
-sched-forward-pending      forwarding ignores the pending reads     forwarded read meets a bank grant on one
-                                                                    port
-ring-stale-ack             acknowledge synchronizers reset to 0,    capture of a transfer register that is
-                           no core quiet period                     still changing
-ring-lost-write            a write during a transfer starts no      core settings equal the ring settings
-                           further transfer                         once the handshake is quiet
-ring-no-request            the core does not ask for its settings   core settings equal the ring settings
-                           after a core reset                       once the handshake is quiet
-=========================  =======================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - run
+     - broken rule
+     - message
+     - testbench case
+   * - interface-reset-request
+     - a request sampled while hold was low is always accepted, reset or
+       not
+     - request dropped although hold was low
+     - requests at F1 and F1+1 on four ports give no operand, hold is 1 at
+       F1+1, and the first reads after the reset take 5 cycles
+   * - interface-hold
+     - hold from the FIFO count before the edge
+     - request FIFO overflow
+     - on each port, one read waits behind six older reads of its bank
+       while the port goes on sending on every edge that hold allows. Hold
+       must read 0 and then 1 at edges 4 and 5, and all five reads come
+       back
+   * - sched-join-granted-drop
+     - a request joins an entry granted in the same cycle and is dropped
+     - pending count matches the queues
+     - in each bank, a tag read on two ports one edge apart comes back at
+       edges 5 and 6
+   * - sched-join-granted-or
+     - the same, ORed into the grant
+     - two grants to one port in one cycle
+     - the same with forwarding off, a read of another bank granted on the
+       later port in that cycle, and the tag written at the later edge. The
+       later read returns the new value at edge 6
+   * - sched-merge-pending
+     - ports with reads pending merge
+     - pending count matches the queues
+     - in each bank, a port with one read waiting behind a full bank and a
+       free port read one tag at the same edge. The free port comes back
+       after 5 cycles, the other after its older read
+   * - sched-head-stall
+     - the head stalls while its port has a read queued before grants
+     - conflict-free read later than 5 cycles
+     - every port reads on 24 edges in a row, two reads a bank an edge, and
+       every read takes exactly 5 cycles
+   * - sched-forward-pending
+     - forwarding ignores the pending reads
+     - forwarded read meets a bank grant on one port
+     - the case of sched-merge-pending with the tag written at the same
+       edge and forwarding on. The waiting port gets the new value after its
+       older read
+   * - ring-stale-ack
+     - acknowledge synchronizers reset to 0, no core quiet period
+     - capture of a transfer register that is still changing
+     - four two-cycle core resets around a snapshot capture, with every
+       CONFLICT read checked to show one whole snapshot
+   * - ring-lost-write
+     - a write during a transfer starts no further transfer
+     - core settings equal the ring settings once the handshake is quiet
+     - DEPTH is written 2 and then 1 on back-to-back ring cycles, and a hot
+       bank then gives at most one operand a cycle
+   * - ring-no-request
+     - the core does not ask for its settings after a core reset
+     - core settings equal the ring settings once the handshake is quiet
+     - a core reset with merging off and DEPTH 1 in the ring. Hold stays 1
+       until E53, and then a hot bank gives one operand a cycle and twelve
+       reads of one tag take twelve cycles
+
+Each broken rule has a case of the same name in the testbench run
+``model_cases``. The case prints ``CASE`` and its name when it starts, and
+its error messages begin with the name. All ten cases pass on the RTL in
+the sign-off testbench check.
 
 Decisions
 ---------
