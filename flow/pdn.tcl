@@ -245,6 +245,29 @@ if {[llength $crossed_windows] > 0} {
     error "landing window holds M7 of the other net at: $crossed_windows"
 }
 
+# SUPPLY PINS
+# pdngen drew the pins over whole straps before the windows were cut, so they are drawn again
+# on the window straps only, where the bumps land.
+foreach net_name {VDD VSS} {
+    set bterm [lindex [[$block findNet $net_name] getBTerms] 0]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+}
+foreach site $sites {
+    lassign $site net_name x y x_min y_min x_max y_max
+    set bterm [lindex [[$block findNet $net_name] getBTerms] 0]
+    foreach box [m7_straps [net_swire $net_name]] {
+        if {[$box xMin] < [to_dbu $x_min] || [$box xMax] > [to_dbu $x_max]
+            || [$box yMin] > [to_dbu $y_min] || [$box yMax] < [to_dbu $y_max]} {
+            continue
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus FIRM
+        odb::dbBox_create $bpin $m7 [$box xMin] [to_dbu $y_min] [$box xMax] [to_dbu $y_max]
+    }
+}
+
 set windows_file [open $results/windows.csv w]
 puts $windows_file "net,site_x,site_y,x_min,y_min,x_max,y_max"
 foreach site $sites {
