@@ -21,4 +21,5 @@ R4     GDS                     +22.1     0        +6.0      1,811     0      not
 R5     GDS                     +52.4     0        +14.3     3,209     0      not counted      r01-r05-first-full-pass.rst
 S2     sign-off, clean build   +1.0      0        +10.9     10,591    0      see record       s02-release-signoff.rst
 S3     slack, power, ir only   +37.0     0        +6.8      not read  0      not counted      s03-grid-for-drop.rst
+S4     sign-off, clean build   +37.0     0        +6.8      not read  0      see record       s04-whole-run-dense-grid.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
