@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -15,6 +16,10 @@ proc timing_summary {label} {
     report_tns -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
+    foreach corner [dict keys $::timing_corners] {
+        puts [format "eco: %s at %s, setup %.1f ps, hold %.1f ps" $label $corner \
+            [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
     report_check_types -max_slew -max_capacitance -violators
 }
 
@@ -27,21 +32,23 @@ set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacita
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load violations" \
     [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $limit_violations]
 
-set repair [expr {$setup_slack < 0 || [sta::time_sta_ui $hold_slack] < $hold_margin || $limit_violations > 0}]
+set repair [expr {[sta::time_sta_ui $setup_slack] < $setup_margin || [sta::time_sta_ui $hold_slack] < $hold_margin \
+    || $limit_violations > 0}]
 if {!$repair} {
     puts "eco: nothing to repair"
 }
 
 # REPAIR
 # Extracted wires take some of the tree stage's hold margin, most at the macro inputs, so hold
-# is brought back to a small margin of its own. Setup is repaired only where it misses, because
+# is brought back to a margin of its own. The wires are extracted as sign-off extracts them, so
+# the setup margin is slack that sign-off will also see. Setup is repaired only below it, because
 # on a routed design every moved cell costs new wires.
 if {$repair} {
     set instances_before [llength [$block getInsts]]
     global_route -start_incremental
     repair_design
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 0
+    if {[sta::time_sta_ui $setup_slack] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin
