@@ -216,7 +216,7 @@ check marked "not run yet" has not produced a result.
      - Under each site a landing window of 24 um on M7 in which every
        strap is the site's net. The other net's straps stop 0.4 um short
        of the window and pass under it on M6. Feed points lie only on the
-       straps inside the window, 224 a bump. The flow stops on a window
+       straps inside the window, 160 a bump. The flow stops on a window
        that holds M7 of the other net, and a test case with overlapping
        windows checks that.
      - sign-off ir, drc and lvs of the whole run on the redesigned grid

@@ -548,22 +548,30 @@ M5 over macros      pairs every 1.2 um, joined to the
                     macros' M4 stripes
 M6                  pairs of 0.544 um straps on a 1.6 um      11%
                     lattice, at every third point
-M6 at bump rows     every point within 2.4 um of a bump row   34%
 M7 at bump columns  bundle of 16 interleaved pairs, 0.16 um   8.7 um of
                     gaps, 22.4 um wide, centred on the        metal
                     column, one net only inside a landing
                     window
 M7 midway           bundle of 4 pairs between columns         2.2 um of
                                                               metal
+M7 edges            bundle of 2 pairs along the west and      1.1 um of
+                    east edges of the core                    metal
 ==================  ========================================  ==============
 
-M7 is 53% metal over the core's width, 27% for each net. The gaps inside a
+M7 is 56% metal over the core's width, 28% for each net. The gaps inside a
 bundle (0.16 um) are narrower than a signal wire with its spacing to wide
 metal (0.032 + 2 x 0.072 um), so each bundle blocks its whole width: the
-bundles take 135 um of the 195.5 um core width (69%), and 940 of the 3,054
-M7 tracks are left for signals, in four gaps of about 15 um between the
-column and midway bundles. The crossbar's north-south wires use these and
-the M3 and M5 tracks.
+bundles take 141 um of the 195.5 um core width (72%), and 851 of the 3,054
+M7 tracks are left for signals, in eight gaps of 5.6 to 6.2 um between the
+column and midway bundles and two narrower ones beside the edge bundles.
+The crossbar's north-south wires use these and the M3 and M5 tracks.
+
+M6 is the only horizontal layer over the macros, so its straps are kept at
+every third lattice point everywhere. Rows at every point within 2.4 um of
+each bump row (34% of M6 per net there) took the tracks over the macros at
+y = 60 um, and the detailed router then stopped with 4,027 markers. The
+edge bundles carry both rails past the outer windows instead, where the
+dense rows had done that work.
 
 Landing windows
 ---------------
@@ -594,7 +602,7 @@ every strap is the site's net:
 
 The bump is modelled as feed points on every strap inside its window, at
 each crossing with an M6 strap of its net inside the window: 32 straps by
-7 M6 straps, 224 points a bump, 1,792 on VDD and 1,568 on VSS. Every point
+5 M6 straps, 160 points a bump, 1,280 on VDD and 1,120 on VSS. Every point
 sits on a V6 stack. The flow writes the points both for its own drop
 analysis and as the sign-off power sources (``signoff/prf.bumps.toml``,
 whose committed copy a whole sign-off run compares with the rebuilt one),
@@ -623,7 +631,7 @@ its windows 40 or 80 um apart:
 * The 24 um of the column under the other net's window carry no strap of
   the rail, so its current there comes on M6 from the bundle ends 12 um
   away and from the midway bundles 20 um away.
-* Around a window the current spreads from 224 points over 24 um. The
+* Around a window the current spreads from 160 points over 24 um. The
   one-point spreading of earlier grids, about 7 to 9 mV at a bump, falls
   to well under 1 mV.
 
@@ -647,14 +655,18 @@ grid and bump model                    power     VDD              VSS
 =====================================  ========  ===============  ===============
 S2 grid, bundle feed, routed S2        148.2 mW  3.14%            3.28%
 (sign-off on the same layout)          148.4 mW  3.22%            3.15%
-landing windows, placed                142.3 mW  2.24% (15.7 mV)  1.83% (12.8 mV)
+windows, dense M6 rows at bump rows    142.3 mW  2.24% (15.7 mV)  1.83% (12.8 mV)
+windows, no dense rows                 142.1 mW  2.70%            1.97%
+windows, no dense rows, edge bundles   142.1 mW  2.26%            1.97%
 =====================================  ========  ===============  ===============
 
 On the routed layout of S2 the flow's figure lies within 0.13% of
 sign-off's, so the flow's analysis can stand for sign-off's while the
-grid is designed. With the landing windows the flow reads 2.24% on VDD,
-0.46% under the 2.7% that the budget keeps as the flow's bar. Sign-off's
-figures for the release layout are in the run records.
+grid is designed. Without the dense rows the worst VDD spots lay at the
+west and east ends of the VSS windows at y = 60 um, where the VDD straps
+are cut and no midway bundle lies further out. The edge bundles bring VDD
+back to 2.26%, 0.44% under the 2.7% that the budget keeps as the flow's
+bar. Sign-off's figures for the release layout are in the run records.
 
 Scan
 ====

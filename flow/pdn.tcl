@@ -24,10 +24,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # M6 pairs sit on a 1.6 um lattice, at every third point (11% of the layer per
-# net). Every fourth point left sign-off's drop at 3.2% once the clock tree and
-# the workload's activity were in. Points within 2.4 um of a bump row are all
-# taken. A wider dense band at the rows doubled the global-route overflow for
-# 0.3% of drop, because M6 is the only horizontal layer over the macros.
+# net). Denser rows at the bump rows took the M6 tracks over the macros, where M6 is
+# the only horizontal layer, and the detailed router stopped short of closing.
 set strap_width 0.544
 set strap_spacing 0.096
 set bump_pitch $::env(BUMP_PITCH)
@@ -36,8 +34,7 @@ set m6_lattice 1.6
 set m6_offset 1.0
 for {set step 0} {$m6_offset + $step * $m6_lattice + 2 * $strap_width + $strap_spacing < $core_top - $core_bottom} {incr step} {
     set y [expr {$core_bottom + $m6_offset + $step * $m6_lattice}]
-    set near_bump [expr {abs(fmod($y - $bump_offset + $bump_pitch / 2.0, $bump_pitch) - $bump_pitch / 2.0) <= 2.4}]
-    if {$near_bump || $step % 3 == 0} {
+    if {$step % 3 == 0} {
         add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
             -pitch $m6_lattice -number_of_straps 1 -offset [expr {$y - $core_bottom}]
     }
@@ -61,6 +58,20 @@ foreach net {VDD VSS} shift [list 0 [expr {$strap_width + $m7_spacing}]] {
     for {set pair 0} {$pair < $midway_pairs} {incr pair} {
         add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $bump_pitch -nets $net \
             -offset [expr {$midway_left + $pair * $pair_pitch + $shift - $core_left}]
+    }
+}
+
+# Edge bundles of 2 pairs carry both rails past the outer windows, beyond which no midway
+# bundle lies.
+set edge_pairs 2
+set core_right [expr {[$core xMax] / 1000.0}]
+set edge_width [expr {$edge_pairs * $pair_pitch - $m7_spacing}]
+foreach edge_left [list [expr {$core_left + 0.6}] [expr {$core_right - 0.6 - $edge_width}]] {
+    foreach net {VDD VSS} shift [list 0 [expr {$strap_width + $m7_spacing}]] {
+        for {set pair 0} {$pair < $edge_pairs} {incr pair} {
+            add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $bump_pitch -nets $net \
+                -number_of_straps 1 -offset [expr {$edge_left + $pair * $pair_pitch + $shift - $core_left}]
+        }
     }
 }
 
