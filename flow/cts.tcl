@@ -189,7 +189,9 @@ if {$::env(CTS_LEAF_REGIONS)} {
             continue
         }
         dict for {region pins} $groups {
-            set buffer [odb::dbInst_create $block $region_master clock_region_$region_count]
+            # The buffer and its net need different names, since sign-off's SPEF reader takes the
+            # nodes of a net for pins of an instance that has the net's name.
+            set buffer [odb::dbInst_create $block $region_master clock_region_buffer_$region_count]
             set region_net [odb::dbNet_create $block clock_region_$region_count]
             $region_net setSigType CLOCK
             [$buffer findITerm A] connect $net
