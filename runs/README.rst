@@ -22,4 +22,7 @@ R5     GDS                     +52.4     0        +14.3     3,209     0      not
 S2     sign-off, clean build   +1.0      0        +10.9     10,591    0      see record       s02-release-signoff.rst
 S3     slack, power, ir only   +37.0     0        +6.8      not read  0      not counted      s03-grid-for-drop.rst
 S4     sign-off, clean build   +37.0     0        +6.8      not read  0      see record       s04-whole-run-dense-grid.rst
+R6     detailed route          not read  -        -         19,218    4,027  not counted      r06-r10-landing-windows.rst
+R7     detailed route          -6.1      -16      not read  8,011     0      not counted      r06-r10-landing-windows.rst
+R10    ECO                     +43.0     0        +10.1     11,337    0      13,130           r06-r10-landing-windows.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
