@@ -26,16 +26,13 @@ proc timing_summary {label} {
 # TIMING ON EXTRACTED WIRES
 read_parasitics $results/route.spef
 timing_summary "routed database"
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load violations" \
-    [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $limit_violations]
 
-set repair [expr {[sta::time_sta_ui $setup_slack] < $setup_margin || [sta::time_sta_ui $hold_slack] < $hold_margin \
-    || $limit_violations > 0}]
-if {!$repair} {
-    puts "eco: nothing to repair"
+proc misses {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load violations" $setup $hold $limits]
+    expr {$setup < $::setup_margin || $hold < $::hold_margin || $limits > 0}
 }
 
 # REPAIR
@@ -43,11 +40,15 @@ if {!$repair} {
 # is brought back to a margin of its own. The wires are extracted as sign-off extracts them, so
 # the setup margin is slack that sign-off will also see. Setup is repaired only below it, because
 # on a routed design every moved cell costs new wires.
-if {$repair} {
+# Repair works on estimates for the wires that it changes, and the new routes can break a slew
+# limit that only the next extraction shows, so the round repeats up to ECO_ROUNDS times.
+set round 0
+while {[misses] && $round < $::env(ECO_ROUNDS)} {
+    incr round
     set instances_before [llength [$block getInsts]]
     global_route -start_incremental
     repair_design
-    if {[sta::time_sta_ui $setup_slack] < $setup_margin} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin
     }
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
@@ -55,7 +56,7 @@ if {$repair} {
     }
     detailed_placement
     global_route -end_incremental
-    puts "eco: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
+    puts "eco: round $round, [expr {[llength [$block getInsts]] - $instances_before}] cells added"
 
     # INCREMENTAL DETAILED ROUTE
     detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
@@ -65,13 +66,16 @@ if {$repair} {
     if {$violations > 0} {
         error "the ECO route left $violations violations, see $results/eco_drc.rpt"
     }
+    extract_as_signoff eco
+    timing_summary "after ECO round $round"
+}
+if {$round == 0} {
+    puts "eco: nothing to repair"
 }
 write_db $results/eco.odb
 
 # RESULT
-if {$repair} {
-    extract_as_signoff eco
-    timing_summary "after the ECO"
+if {$round > 0} {
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
