@@ -195,7 +195,7 @@ $(PNR_DIR)/congestion.log: $(PLACED_ODB) $(FLOW_DIR)/congestion.tcl
 
 # OWN CHECKS
 CHECK_ENV = FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF) FLOW_MK=$(FLOW_DIR)/flow.mk \
-	CASES_DIR=$(PNR_DIR)/cases FLOORPLAN_ODB=$(PNR_DIR)/floorplan.odb PNR="$(PNR)"
+	CASES_DIR=$(PNR_DIR)/cases FLOORPLAN_ODB=$(PNR_DIR)/floorplan.odb PNR="$(PNR)" BUILD_DIR=$(BUILD) PNR_CPUS=$(PNR_CPUS)
 
 check-floorplan: $(PLACED_DEF)
 	cd $(CURDIR) && $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl

@@ -56,6 +56,11 @@ file link -symbolic $window_cases/floorplan.odb [file normalize $::env(FLOORPLAN
 expect "landing windows, wider than the pitch" 0 {landing window holds M7 of the other net} \
     [list env RESULTS_DIR=$window_cases BUMP_WINDOW=44 {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
 
+# CLOCK LEAVES
+# With the region buffers left out, the tree stage must stop on leaves that reach into a macro.
+expect "clock leaves, regions off" 1 {PASS leaf check case} [list tclsh tests/cases/cts_leaves_across_macros.tcl \
+    $::env(BUILD_DIR) PNR_CPUS=$::env(PNR_CPUS) NUM_THREADS=$::env(NUM_THREADS)]
+
 # FLOORPLAN AND SCAN
 set check [list openroad -exit -no_splash scripts/check_floorplan.tcl]
 expect "floorplan, placed design" 1 {check_floorplan: all passed} $check
