@@ -12,9 +12,13 @@ analysis of a placed design. Rows 17 to 19 came from a reading of that
 grid and bump model against the requirements, the plan and the grid
 script.
 
-Testbench runs are named by their ``+test`` argument. All eleven runs
-named below pass in the sign-off testbench check, with 12 operands per
-cycle in the workload run and a conflict-free latency of 5. A run or
+Testbench runs are named by their ``+test`` argument. All runs named
+below pass in the sign-off testbench check, with 12 operands per cycle in
+the workload run and a conflict-free latency of 5. Rows 1, 5, 7, 14 and 15
+also have a planted fault in ``tests/cases/faults/`` that the testbench
+must catch (sign-off's faults check), and each broken rule of the protocol
+models has a directed case of its own in the ``model_cases`` run
+(``doc/models.rst``). A run or
 check marked "not run yet" has not produced a result.
 
 .. list-table::
