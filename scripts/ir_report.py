@@ -96,56 +96,35 @@ def read_voltages(path):
     return points
 
 
-def feed_squares(design, net, layer, feeds):
-    """Each feed point as a square as wide as the strap of the net that it lies on, in nm."""
-    squares = []
-    for x, y in feeds:
-        px, py = round(x * 1000), round(y * 1000)
-        straps = [box for box in design.special.get((net, layer), [])
-                  if box[0] <= px <= box[2] and box[1] <= py <= box[3]]
-        if not straps:
-            raise ValueError(f"feed point ({x}, {y}) of {net} lies on no {layer} wire of the net")
-        half = min(min(box[2] - box[0], box[3] - box[1]) for box in straps) // 2
-        squares.append((px - half, py - half, px + half, py + half))
-    return squares
-
-
-def feed_currents(path, squares, layer):
-    """Current through each feed square: the sum over the resistors that leave it.
-
-    Every node in a square sits at the ideal supply, so the current in each resistor
-    that crosses the square's edge flows the same way and the magnitudes add up."""
+def site_currents(path, windows, layer):
+    """Current that each bump site delivers: the sum over the resistors with one node on the feed
+    layer inside the site's window and the other node anywhere else (a via down, or the same strap
+    beyond the window). No load hangs on the feed layer, so by Kirchhoff's current law this is what
+    the site's feed points inject, whatever node positions the solver gives its vias."""
     rows = read_table(path, ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer",
                              "Node1 X location", "Node1 Y location", "Current"], (1, 2, 4, 5, 6))
-    buckets = collections.defaultdict(list)
-    for index, (x0, y0, x1, y1) in enumerate(squares):
-        for column in range(x0 // 1000, x1 // 1000 + 1):
-            for row in range(y0 // 1000, y1 // 1000 + 1):
-                buckets[(column, row)].append(index)
 
-    def square_of(node_layer, x, y):
+    def window_of(node_layer, x, y):
         if node_layer != layer:
             return None
-        px, py = round(x * 1000), round(y * 1000)
-        for index in buckets.get((px // 1000, py // 1000), ()):
-            x0, y0, x1, y1 = squares[index]
-            if x0 <= px <= x1 and y0 <= py <= y1:
+        for index, (x_min, y_min, x_max, y_max) in enumerate(windows):
+            if x_min <= x <= x_max and y_min <= y <= y_max:
                 return index
         return None
 
     total = collections.Counter()
     for layer0, x0, y0, layer1, x1, y1, amps in rows:
-        first, second = square_of(layer0, x0, y0), square_of(layer1, x1, y1)
+        first, second = window_of(layer0, x0, y0), window_of(layer1, x1, y1)
         if first != second:
             for index in (first, second):
                 if index is not None:
-                    total[index] += amps
-    missing = [index for index in range(len(squares)) if index not in total]
+                    total[index] += abs(amps)
+    missing = [index for index in range(len(windows)) if total[index] <= 0]
     if missing:
-        x0, y0, x1, y1 = squares[missing[0]]
-        raise ValueError(f"{path}: no current leaves the feed point at ({(x0 + x1) / 2000}, {(y0 + y1) / 2000}), "
-                         f"nor {len(missing) - 1} more")
-    return [total[index] for index in range(len(squares))]
+        x_min, y_min, x_max, y_max = windows[missing[0]]
+        raise ValueError(f"{path}: no current leaves the window ({x_min:g}, {y_min:g}) to ({x_max:g}, {y_max:g}) "
+                         f"on {layer}" + (f", nor {len(missing) - 1} more" if len(missing) > 1 else ""))
+    return [total[index] for index in range(len(windows))]
 
 
 def liberty_macro_power(path, macro_masters):
@@ -336,13 +315,17 @@ def main():
             own = [site for site in sites.values() if site["net"] == net]
             if not own:
                 raise ValueError(f"no bump site of {net} in {args.bumps}")
-            squares = feed_squares(design, net, args.feed_layer, [feed for site in own for feed in site["feeds"]])
-            currents = iter(feed_currents(os.path.join(ir_dir, f"{net}.current.csv"), squares, args.feed_layer))
-            for site in own:
-                site["amps"] = [next(currents) for _ in site["feeds"]]
+            currents = site_currents(os.path.join(ir_dir, f"{net}.current.csv"),
+                                     [site["window"] for site in own], args.feed_layer)
+            for site, amps in zip(own, currents):
+                site["amps"] = amps
+                site["drop"] = 0.0
+            for (_, x, y, _), drop in zip(points, drops):
+                nearest = min(own, key=lambda site: (site["x"] - x) ** 2 + (site["y"] - y) ** 2)
+                nearest["drop"] = max(nearest["drop"], drop)
 
-            # The feed currents must add up to the power over the supply, or a feed square missed a node.
-            drawn = sum(sum(site["amps"]) for site in own)
+            # The sites' currents must add up to the power over the supply, or a window missed a node.
+            drawn = sum(site["amps"] for site in own)
             expected = figures["power_mw"] / 1000 / supply
             if abs(drawn - expected) > 0.01 * expected:
                 raise ValueError(f"the feed points of {net} carry {1000 * drawn:.1f} mA, "
@@ -420,9 +403,10 @@ def main():
         text += [table(["instance", "cell", "x um", "y um", "drop mV"], rows), ""]
 
     text += [heading("Bump feed points as built", "-"),
-             "Each site is fed at the points of ``bumps.csv``, each a square as wide as the strap under it.",
-             "The current of a site is the sum over the resistors that leave its squares in the drop",
-             "analysis, an estimate like the drop.", ""]
+             "Each site is fed at the points of ``bumps.csv``, on every strap of its window.",
+             "The current of a site is the sum over the resistors that leave the window's M7 in the drop",
+             "analysis. The drop of a site is the worst drop of the cell pins of its rail that lie nearer",
+             "to it than to any other site of the rail. Both are estimates like the drop.", ""]
     rows = []
     totals = collections.Counter()
     for key in sorted(sites, key=lambda key: (key[0], key[2], key[1])):
@@ -430,13 +414,13 @@ def main():
         rail = rails.get(site["net"])
         if rail is None:
             continue
-        amps = sum(site["amps"])
+        amps = site["amps"]
         totals[site["net"]] += amps
         x_min, y_min, x_max, y_max = site["window"]
         rows.append([site["net"], f"({site['x']:g}, {site['y']:g})",
                      f"({x_min:g}, {y_min:g}) to ({x_max:g}, {y_max:g})", len(site["feeds"]),
-                     f"{1000 * amps:.1f}"])
-    text += [table(["net", "site um", "window um", "feed points", "current mA"], rows), ""]
+                     f"{1000 * amps:.1f}", f"{1000 * site['drop']:.1f}"])
+    text += [table(["net", "site um", "window um", "feed points", "current mA", "drop mV"], rows), ""]
     expected = power / supply
     text += [", ".join(f"{net} draws {1000 * amps:.1f} mA in all" for net, amps in totals.items())
              + f", against {expected:.1f} mA for {power:.1f} mW at {supply:g} V.", ""]
