@@ -82,7 +82,7 @@ signal             rate       use
 =================  =========  ================================================
 
 Each clock has its own tree inside the block. We read its insertion delay
-from the views built from the S3 database: the mean arrival at the
+from the views built from the S5 layout: the mean arrival at the
 registers, which the port budgets count from, and the Liberty model's
 clock tree arcs at a sharp input edge, with the block's 5% derates. The
 hand-off step finds the mean at SS and FF only.
@@ -90,12 +90,12 @@ hand-off step finds the mean at SS and FF only.
 ============  ======  ============  ==============  ==============
 clock         corner  mean arrival  model, least    model, most
 ============  ======  ============  ==============  ==============
-``clk``       SS      253.3 ps      219.0 ps        282.7 ps
-``clk``       TT      \-            163.5 ps        219.9 ps
-``clk``       FF      155.8 ps      132.0 ps        184.5 ps
-``ring_clk``  SS      73.9 ps       52.0 ps         63.7 ps
-``ring_clk``  TT      \-            38.7 ps         49.4 ps
-``ring_clk``  FF      45.2 ps       31.3 ps         41.8 ps
+``clk``       SS      258.4 ps      224.2 ps        312.1 ps
+``clk``       TT      \-            168.9 ps        235.2 ps
+``clk``       FF      161.3 ps      136.6 ps        193.0 ps
+``ring_clk``  SS      99.0 ps       69.6 ps         79.2 ps
+``ring_clk``  TT      \-            52.4 ps         61.5 ps
+``ring_clk``  FF      57.3 ps       43.0 ps         51.2 ps
 ============  ======  ============  ==============  ==============
 
 For ``ring_clk`` the mean arrival lies above the model's latest arc. The
@@ -175,25 +175,33 @@ to an even number. Each site has a landing window on M7 in which every
 strap belongs to the site's rail (see the specification, section Power
 grid). The LEF's supply pins are these straps, clipped to the windows.
 
-=====  =====  ======  ============================  ==============
-x um   y um   rail    window (x, y in um)           static drop
-=====  =====  ======  ============================  ==============
-20     20     VDD     8 to 32, 8 to 32              see runs/
-60     20     VSS     48 to 72, 8 to 32             see runs/
-100    20     VDD     88 to 112, 8 to 32            see runs/
-140    20     VSS     128 to 152, 8 to 32           see runs/
-180    20     VDD     168 to 192, 8 to 32           see runs/
-20     60     VSS     8 to 32, 48 to 72             see runs/
-60     60     VDD     48 to 72, 48 to 72            see runs/
-100    60     VSS     88 to 112, 48 to 72           see runs/
-140    60     VDD     128 to 152, 48 to 72          see runs/
-180    60     VSS     168 to 192, 48 to 72          see runs/
-20     100    VDD     8 to 32, 88 to 112            see runs/
-60     100    VSS     48 to 72, 88 to 112           see runs/
-100    100    VDD     88 to 112, 88 to 112          see runs/
-140    100    VSS     128 to 152, 88 to 112         see runs/
-180    100    VDD     168 to 192, 88 to 112         see runs/
-=====  =====  ======  ============================  ==============
+=====  =====  ======  ============================  ==========  =========
+x um   y um   rail    window (x, y in um)           current mA  drop mV
+=====  =====  ======  ============================  ==========  =========
+20     20     VDD     8 to 32, 8 to 32              20.9        9.9
+60     20     VSS     48 to 72, 8 to 32             22.2        9.4
+100    20     VDD     88 to 112, 8 to 32            21.5        10.3
+140    20     VSS     128 to 152, 8 to 32           22.5        9.5
+180    20     VDD     168 to 192, 8 to 32           20.4        9.7
+20     60     VSS     8 to 32, 48 to 72             40.3        8.4
+60     60     VDD     48 to 72, 48 to 72            41.9        10.6
+100    60     VSS     88 to 112, 48 to 72           43.8        8.8
+140    60     VDD     128 to 152, 48 to 72          43.6        11.2
+180    60     VSS     168 to 192, 48 to 72          38.1        9.4
+20     100    VDD     8 to 32, 88 to 112            21.0        9.2
+60     100    VSS     48 to 72, 88 to 112           21.9        7.5
+100    100    VDD     88 to 112, 88 to 112          22.6        9.3
+140    100    VSS     128 to 152, 88 to 112         23.8        8.8
+180    100    VDD     168 to 192, 88 to 112         20.8        9.0
+=====  =====  ======  ============================  ==========  =========
+
+The current and drop of each site come from the sign-off drop analysis of
+run S5 at 148.8 mW (``doc/ir_report.rst``): the current is what leaves the
+window's M7, and the drop is the worst of the rail's cell and macro pins
+that lie nearer to the site than to any other site of the rail. The worst
+drop is 11.2 mV (1.60%) on VDD and 9.5 mV (1.36%) on VSS, against 21 mV.
+Both rest on the macro's typical-only view and are estimates. The sites of
+the middle row carry about twice the current of the outer rows.
 
 The windows follow the specification's 24 um square. The views take them
 from ``windows.csv``, which the power grid step writes.
@@ -205,7 +213,7 @@ over the block.
 =========  =======================  ===========================================
 mode       power                    source
 =========  =======================  ===========================================
-``func``   148 mW                   sign-off of S3 at TT, workload activity,
+``func``   148.8 mW                 sign-off of S5 at TT, workload activity,
                                     3 mW added per macro
 ``shift``  not measured
 =========  =======================  ===========================================
@@ -251,8 +259,8 @@ The Liberty corners are those of the kit's libraries: SS at 0.63 V and
 alone, so that no arc takes another corner's clock latency. ASAP7 has one
 set of extraction rules, and sign-off extracts once for all three corners,
 so there is one SPEF. It is extracted from the routed DEF with the same
-rules model and via resistances as at sign-off, and on the S3 database its
-contents equal sign-off's SPEF apart from the header.
+rules model and via resistances as at sign-off, and on the S5 layout its
+contents from the name map on equal each of sign-off's three SPEF files.
 
 Each timing model is written from the ``func`` constraints without the
 driving cells, because a driver named from the slow library would be
@@ -278,7 +286,7 @@ block's registers on the final layout, after the clock tree: added for
 inputs, subtracted for outputs. The ``-max`` delays use the arrival at SS
 and the ``-min`` delays the arrival at FF (table above), because setup is
 signed off at SS and FF has the least latency. For example, the request
-ports get ``-max`` 680 + 253.3 = 933.3 ps and ``-min`` 0 + 155.8 ps. The
+ports get ``-max`` 680 + 258.4 = 938.4 ps and ``-min`` 0 + 161.3 ps. The
 rest of each mode's file, exceptions and their reasons included, is
 copied unchanged, and ``set_propagated_clock`` is added.
 
@@ -354,14 +362,10 @@ kit's own, the kit's DRC and LVS decks apply unchanged.
 Not checked
 ===========
 
-* The block has not passed sign-off. S2, the last whole sign-off run,
-  passed 27 checks and failed the static drop and the run record. S3
-  repeated only slack, power and drop on a denser grid.
-* The committed LEF and Liberty were built from the S3 database with
-  test windows of 20 um, because the S3 grid predates the landing windows.
-  In it every window is also crossed by 15 straps of the other rail,
-  which the release grid removes. The committed views will be rebuilt from
-  the release layout with ``make publish-views``.
+* The views were built from the layout of run S5, which ended
+  ``SIGNOFF PASS``; ``rebuilt`` proved the committed LEF and Liberty equal
+  to the ones rebuilt from it.
+* The ``shift`` mode's power was not measured.
 * The macro's timing and power come from a typical-only view, so the
   block's internal margins, its power and its drop figures are estimates.
   No port path passes through a macro.
@@ -369,7 +373,7 @@ Not checked
   is not compared with any model, since only ``func`` has models.
 * The model's setup arcs of ``rst_n`` and ``ring_rst_n`` come from their
   maximum-delay bound and are not compared with the block.
-* The model's clock tree arcs of ``ring_clk`` lie 10 ps below the mean
+* The model's clock tree arcs of ``ring_clk`` lie 20 ps below the mean
   arrival at SS (see Clocks). The port arcs, which the read-back compares,
   are not affected.
 * The share of the 3% drop between the chip's grid and the block's is not
