@@ -2,6 +2,10 @@ BUILD ?= build
 JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/prf.toml
+# The installed flow's home, where the kit's platform files lie. The machine's environment
+# sets it; the default serves where it is unset.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include tools/tools.mk
 include tools/checks.mk
