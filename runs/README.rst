@@ -26,4 +26,5 @@ R6     detailed route          not read  -        -         19,218    4,027  not
 R7     detailed route          -6.1      -16      not read  8,011     0      not counted      r06-r10-landing-windows.rst
 R10    ECO                     +43.0     0        +10.1     11,337    0      13,130           r06-r10-landing-windows.rst
 S5     sign-off, clean build   +44.4     0        +9.6      11,337    0      12,977           s05-landing-windows-signoff.rst
+1.0    release run on S5       +44.4     0        +9.6      -         0      12,977           release-1.0.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
