@@ -196,7 +196,8 @@ x um   y um   rail    window (x, y in um)           current mA  drop mV
 =====  =====  ======  ============================  ==========  =========
 
 The current and drop of each site come from the sign-off drop analysis of
-run S5 at 148.8 mW (``doc/ir_report.rst``): the current is what leaves the
+run S5 at 148.8 mW (``doc/ir_report.rst``), whose figures the release run
+1.0 repeated (``runs/release-1.0.rst``): the current is what leaves the
 window's M7, and the drop is the worst of the rail's cell and macro pins
 that lie nearer to the site than to any other site of the rail. The worst
 drop is 11.2 mV (1.60%) on VDD and 9.5 mV (1.36%) on VSS, against 21 mV.
