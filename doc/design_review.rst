@@ -223,8 +223,9 @@ check marked "not run yet" has not produced a result.
        straps inside the window, 160 a bump. The flow stops on a window
        that holds M7 of the other net, and a test case with overlapping
        windows checks that.
-     - sign-off ir, drc and lvs of the whole run on the redesigned grid
-       (runs/README.rst names it)
+     - sign-off ir (1.60% VDD, 1.36% VSS), drc and lvs of run S5 and of
+       release run 1.0 (runs/s05-landing-windows-signoff.rst,
+       runs/release-1.0.rst)
    * - 18
      - The drop budget counted only the macros' 68.6 mA, while each rail
        carries about 211 mA at sign-off's 148 mW. The VDD column at
@@ -236,8 +237,9 @@ check marked "not run yet" has not produced a result.
        flow's drop analysis runs at the workload's activity from a
        simulation of the placed netlist, and the grid is held to a flow
        figure of at most 2.7%.
-     - the flow's drop analysis at the workload beside sign-off ir, in the
-       run record of the whole run
+     - the flow's drop analysis at the workload, 2.26% and 1.97% in R10
+       (runs/r06-r10-landing-windows.rst), beside sign-off ir of S5,
+       1.60% and 1.36%
    * - 19
      - The integration notes quoted stale drop figures and gave no net for
        each site. If the chip's bump array had the other parity, every
@@ -245,4 +247,5 @@ check marked "not run yet" has not produced a result.
      - minor
      - The integration notes give a table of the sites with their nets,
        the landing window and the drop of the release run.
-     - doc/integration.rst at hand-off
+     - doc/integration.rst, Power, with the drop of S5 that release run
+       1.0 repeated
