@@ -38,6 +38,11 @@ What went unchecked
 -------------------
 
 * ``frozen``, ``antenna`` and ``levels`` do not apply to this block.
-* ``drc`` ran the deck on 52 of the die's 260 windows, as in S5.
+* ``drc`` ran the deck on 52 of the die's 260 windows, as in S5. Two more
+  runs of ``signoff run signoff/prf.toml --only drc --seed 2`` and
+  ``--seed 3`` on the same build, each in its own output folder, passed
+  with 52 windows each (110,831 and 108,548 markers in the 14 rules that
+  the command does not judge). How far their windows overlap the default
+  draw was not read, so at most 156 of the 260 windows were checked.
 * The macro's timing and power come from a typical-only view, so paths
   through a macro, the power and the drop are estimates.
