@@ -136,7 +136,8 @@ check marked "not run yet" has not produced a result.
      - the flow's drop analysis of the placed grid, 2.87% and 2.74%
        with the grid and bump model of row 16. Sign-off ir on the routed
        design read 3.22% and 3.15% at 148 mW (run S2). With M6 at every
-       third point and M5 every 2.7 um it reads 2.84% and 2.75% (run S3).
+       third point and M5 every 2.7 um it reads 2.84% and 2.75% (run S3),
+       and on the landing-window grid of row 17 1.60% and 1.36% (run S5).
    * - 11
      - With ``scan_en`` held at 1 in the flow's shift timing, the ICGs
        pass no clock edge, so the shift paths of the W1 to W5 registers
@@ -207,7 +208,8 @@ check marked "not run yet" has not produced a result.
        now 2.87% on VDD and 2.74% on VSS in the flow's analysis.
      - the flow's drop analysis of the current grid (run). Sign-off ir
        on the routed design read 3.22% and 3.15% (run S2), and 2.84% and
-       2.75% on the denser grid (run S3).
+       2.75% on the denser grid (run S3). The bump model of this row is
+       replaced by the landing windows of row 17.
    * - 17
      - Each M7 bundle interleaves VDD and VSS straps 0.16 um apart, and no
        layer above M7 is left, so only the bump's landing can join the
