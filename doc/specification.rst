@@ -658,6 +658,7 @@ S2 grid, bundle feed, routed S2        148.2 mW  3.14%            3.28%
 windows, dense M6 rows at bump rows    142.3 mW  2.24% (15.7 mV)  1.83% (12.8 mV)
 windows, no dense rows                 142.1 mW  2.70%            1.97%
 windows, no dense rows, edge bundles   142.1 mW  2.26%            1.97%
+(sign-off, routed S5)                  148.8 mW  1.60% (11.2 mV)  1.36% (9.5 mV)
 =====================================  ========  ===============  ===============
 
 On the routed layout of S2 the flow's figure lies within 0.13% of
@@ -666,7 +667,11 @@ grid is designed. Without the dense rows the worst VDD spots lay at the
 west and east ends of the VSS windows at y = 60 um, where the VDD straps
 are cut and no midway bundle lies further out. The edge bundles bring VDD
 back to 2.26%, 0.44% under the 2.7% that the budget keeps as the flow's
-bar. Sign-off's figures for the release layout are in the run records.
+bar. Sign-off read 1.60% and 1.36% on the routed layout of S5, which the
+release run repeated (``runs/s05-landing-windows-signoff.rst``). The gap to
+the flow's figure is larger than on the S2 grid; the flow's analysis runs
+on the placed design without the clock tree and with other activity, and
+its cause was not separated further.
 
 Scan
 ====
