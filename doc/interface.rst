@@ -263,6 +263,9 @@ addr   name            access       reset            content
 7      CONFLICT67      read only    0                banks 6 and 7
 =====  ==============  ===========  ===============  ==========================================
 
+* In the drill variant ``prf-drill`` DEPTH resets to 4 and the data word
+  is clamped to 1 to 4. The bank queues stay 6 deep. Every other entry of
+  the table holds for the variant too.
 * ``owner_error`` is set when a snapshot that carries a dropped writeback
   reaches the ring. A write of 1 at the same edge as such a snapshot
   leaves it set.

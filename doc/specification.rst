@@ -227,6 +227,13 @@ The ring registers hold:
 * one 16-bit saturating conflict counter per bank, as a snapshot of the
   core-side counters.
 
+The limit's range is a setting that a metal fix can change. The drill
+variant ``prf-drill`` (``eco/drill``) resets the limit to 4 and clamps
+ring writes into 1 to 4, which is the architecture's planned depth of 4,
+while the bank queues stay 6 deep. The product keeps the range 1 to 6.
+The variant is made from the product's routed database by the metal-only
+ECO below, and it is not released.
+
 Settings cross into the core, and counter snapshots cross back, through
 four-phase level handshakes. The data is held stable in a transfer
 register while the request is high, so the crossing is qualified by the
@@ -693,6 +700,155 @@ The flow's own shift constraints leave ``scan_en`` free. An ICG whose test
 enable is held at 1 passes no clock edge in the timer, so the gated W1 to
 W5 registers would get no hold repair on their shift paths. Sign-off
 still times shift with ``scan_en`` held at 1.
+
+
+Spare cells
+===========
+
+The chip carries eight copies of the block on a stack that was cut to
+save mask cost, so a fix after tape-out must need new metal masks only.
+The block therefore holds spare cells in its base layers. They are added
+by ``flow/spares.tcl`` during placement, after the scan chains are
+stitched and before the timing-driven global placement, and from then on
+they are placed, powered, tapped and routed like every other cell.
+
+Islands
+-------
+
+The core is cut into squares of 24 um (``SPARE_GRID``). Every square that
+holds registers after the first global placement gets one island, placed
+on the register nearest to the centroid of that square's registers, so
+an island never lands on a macro or in its halo. The squares follow the
+registers, so islands sit in the south crossbar rows and among the
+operand registers, in the channels between the macros (bank output
+registers and the writeback chain), in the north among the bank queues,
+arbiters and request FIFOs, and in the ring's corner in the west.
+
+==================  =====  ==================================================
+cell (RVT)          count  use
+==================  =====  ==================================================
+``INVx1``           2      inversion, the select of a multiplexer
+``INVx3``           1      a stronger inverter
+``BUFx2``           1      repair of slew or hold
+``BUFx4``           1      repair of a long or loaded net
+``NAND2xp5``        2      any function, with the NOR2 and inverters
+``NOR2xp33``        2
+``AND2x2``          1      enables and masks
+``OR2x2``           1
+``AO21x1``          1      the netlist's complex AND-OR and OR-AND forms
+``OA21x2``          1
+``AO22x1``          1      with an inverter, a 2:1 multiplexer (the kit has
+                           no multiplexer cell)
+``AOI21xp5``        1
+``OAI21xp5``        1
+``XOR2xp5``         1      compares and parity
+``XNOR2xp5``        1
+``ICGx1``           1      a new clock-gated group
+``SDFHx1``          2      a register without reset, in scan form
+``DFFASRHQNx1``     1      a register with asynchronous set and reset
+``TIELOx1``         1      ties every spare input
+``TIEHIx1``         1      ties the set and reset of ``DFFASRHQNx1``
+==================  =====  ==================================================
+
+An island holds 20 spares and two tie cells (2.93 um2). The mix follows
+the synthesized netlist (47,764 cells), which has 40% complex AND-OR and
+OR-AND gates, 19.5% flops, 17.5% AND and OR gates, 16.6% inverters, 1.8%
+XOR and XNOR gates, and under 1% each of NAND, NOR, AOI, OAI and buffers.
+Late fixes add what the netlist lacks: buffers for timing, NAND and NOR
+as universal gates, a multiplexer, a clock gate and flops. The kit has no
+scan flop with a reset. The block's registers with a synchronous reset
+are ``SDFHx1`` with the reset in their data logic, so a spare ``SDFHx1``
+serves them too, and ``DFFASRHQNx1`` is the cell of the reset
+synchronizers. Every spare is RVT, so the SLVT share is not moved.
+
+Every register of the block lies within 30 um of a spare of each kind.
+The floorplan check holds the placed design to this distance, to the
+ties and to the open outputs. The island count and area depend on the
+placement and are given with the run that made them in ``README.rst``.
+
+Ties and clocks
+---------------
+
+* Every spare input is tied to its island's ``TIELOx1`` net, the clock
+  pins included, and every output is left open. The set and reset pins
+  of ``DFFASRHQNx1`` are tied high, so it stays idle.
+* The spare gates and the tie nets are ``dont_touch`` in the flow, so
+  that repair neither resizes, swaps nor removes them, and no buffer is
+  put on a tie net. The spare flops are not ``dont_touch``, because the
+  clock tree builder stops on a ``dont_touch`` flop. Nothing reads them,
+  so no repair has a reason to change them, and the clock tree stage
+  leaves their tie nets out of its leaves.
+* Spares are added after the chains are stitched, so no spare flop is on
+  a chain. The twelve chains and their balance do not change.
+* A spare flop that an ECO uses takes its clock from the nearest leaf net
+  of its clock's register tree (``clk`` or ``ring_clk``), which adds one
+  sink to that leaf buffer. Its ``SE`` and ``SI`` stay tied low, so the
+  new register is not on a chain and is not tested by scan. A spare
+  ``ICGx1`` takes its clock the same way and its ``SE`` from the net of
+  ``test_mode``, as the block's own clock gates do, so that its
+  registers shift in scan.
+* ``SDFHx1`` and ``DFFASRHQNx1`` have an inverted output only, so a spare
+  flop in use needs a spare inverter as well, or its loads take the
+  inverted value. A synchronous reset costs a gate at its data input.
+
+
+Metal-only ECO
+==============
+
+A change after tape-out is made by ``make metal-eco ECO=eco/NAME`` on the
+routed base database (``build/pnr/final.odb``, fill included). It changes
+connections and routing only. No instance is added, removed, moved,
+resized or swapped to another threshold voltage, fillers and taps
+included.
+
+The folder ``eco/NAME`` holds the change list ``changes.txt`` and, for a
+functional change, the RTL change ``rtl.patch`` that the list carries
+out. The stage takes the change list. It does not derive one from the
+RTL, because no tool here computes a functional patch. The RTL change is
+used for the proof and for sign-off.
+
+1. The RTL is copied, the patch is applied and the copy is synthesized
+   as the product is. This netlist is the reference for the proof.
+2. Each gate of the list is given the free spare of its kind nearest to
+   the centroid of the pins that it connects. A spare is free while all
+   its inputs are on a tie net and its output is open. Its inputs move
+   from the tie to the listed nets, its output gets a new net, and the
+   listed sink pins move to that net.
+3. The wires of every net that changed are removed, and the nets are
+   routed again by the incremental global route and the detailed router.
+4. Timing is extracted and reported at SS and FF. A miss is repaired
+   within the same rule: spare buffers in the change list, or routing.
+5. The GDS, the netlist and the views are written, the own checks run,
+   and the sign-off command runs on the result under its own name.
+
+The own checks of an ECO are these.
+
+* The base layers of the ECO's GDS (every layer below M1) and every cell
+  instance's name, master, place and orientation equal the base's.
+* Equivalence of the ECO netlist with the changed RTL.
+* The spares used and left, by kind.
+
+Change list
+-----------
+
+Each line is one action, and ``#`` starts a comment. Every source is read
+from the base database before anything changes.
+
+=====================================  ===========================================
+line                                   effect
+=====================================  ===========================================
+``gate NAME KIND PIN=SOURCE ...``      a free spare of ``KIND`` (the master name
+                                       without its ``_ASAP7_75t_R`` suffix), every
+                                       input pin given a source
+``sink INSTANCE/PIN NAME``             the pin moves to the output of gate ``NAME``
+=====================================  ===========================================
+
+A ``SOURCE`` is either ``INSTANCE/PIN``, the net on that pin of the base
+database, or the ``NAME`` of an earlier gate, its output. Pins are named
+by instance because synthesis names its instances stably from run to
+run, while repair and buffering rename nets. A register's data pin
+(``.../D``) names the register's present next-state function, even where
+hold buffers stand in front of it.
 
 
 Technology set-up

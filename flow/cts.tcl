@@ -37,6 +37,10 @@ proc is_register_clock {iterm} {
 proc register_clock_nets {block} {
     set nets {}
     foreach inst [$block getInsts] {
+        # Spare flops and clock gates are clocked by their island's tie until an ECO uses them.
+        if {[string match "spare_*" [$inst getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {[is_register_clock $iterm] && [$iterm getNet] ne "NULL"} {
                 dict lappend nets [$iterm getNet] $iterm

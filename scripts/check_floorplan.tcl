@@ -2,6 +2,7 @@ set target_utilization 0.48
 set target_aspect 1.6
 set target_chains 12
 set chain_balance 1.10
+set spare_reach 30.0
 set min_channel 10.0
 set top_layer M7
 set removed_layers {V7 M8 V8 M9 V9 Pad}
@@ -369,7 +370,7 @@ proc feeding_flop {iterm} {
 set scan_flops 0
 set unstitched {}
 foreach inst [$block getInsts] {
-    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+    if {[string match "SDF*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
         incr scan_flops
         set si [$inst findITerm SI]
         if {[$si getNet] eq "NULL"} {
@@ -476,5 +477,67 @@ if {[llength $lengths] == $target_chains} {
 } else {
     result 0 "scan balance" "[llength $lengths] of $target_chains chains traced"
 }
+
+# SPARE CELLS
+# Every spare input is on a tie net of the spare islands, every output is open, none is
+# SLVT, and every register has a spare of each kind within spare_reach.
+proc center_um {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+set spare_faults {}
+set spare_places [dict create]
+set registers {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match "spare_*" [$inst getName]]} {
+        if {[regexp {^(SDF|DFF|DLL|DHL)} $master_name]} {
+            lappend registers [center_um $inst]
+        }
+        continue
+    }
+    if {[string match "*_SL" $master_name]} {
+        lappend spare_faults "[$inst getName] is SLVT"
+    }
+    if {[string match "TIE*" $master_name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+            if {$driver eq "" || ![string match "spare_*" [[$driver getInst] getName]]
+                || ![string match "TIE*" [[[$driver getInst] getMaster] getName]]} {
+                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie"
+            }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is connected"
+        }
+    }
+    dict lappend spare_places [lindex [split $master_name _] 0] [center_um $inst]
+}
+result [expr {[dict size $spare_places] > 0 && [llength $spare_faults] == 0}] "spare cells" \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults] faults: [lrange $spare_faults 0 3]" : "[dict size $spare_places] kinds, inputs tied, outputs open, no SLVT"}]
+
+set reach_faults {}
+set farthest 0.0
+dict for {kind places} $spare_places {
+    foreach register $registers {
+        lassign $register x y
+        set nearest 1e9
+        foreach place $places {
+            set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+        if {$nearest > $spare_reach} {
+            lappend reach_faults [format "%s at %.1f um from (%.1f, %.1f)" $kind $nearest $x $y]
+        }
+    }
+}
+result [expr {[dict size $spare_places] > 0 && [llength $reach_faults] == 0}] "spare reach" \
+    [expr {[llength $reach_faults] ? "[llength $reach_faults] misses over $spare_reach um: [lrange $reach_faults 0 2]" : [format "every register within %.1f um of each kind, limit %.0f um" $farthest $spare_reach]}]
 
 finish

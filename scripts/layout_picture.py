@@ -23,6 +23,7 @@ UNITS = [
     ("buffer", "clock tree and repair buffers", 0xcfc4ae,
      (r"clkbuf_", r"macro_clock_buffer_", r"rebuffer\d", r"hold\d", r"load_slew\d", r"input\d",
       r"output\d", r"scan_out_buffer_", r"scan_lockup_")),
+    ("spare", "spare cells and their ties", 0x000000, (r"spare_",)),
 ]
 UNIT_NAMES = {key: label for key, label, _, _ in UNITS}
 UNIT_COLOURS = {key: colour for key, _, colour, _ in UNITS}

@@ -167,7 +167,9 @@ def main():
         sys.exit(1)
 
     flops_in_chains = sum(chain["length"] for chain in chains)
-    scan_flops = sum(1 for cell, _ in netlist.cells.values() if is_scan_flop(cell))
+    # Spare flops stay off the chains.
+    scan_flops = sum(1 for name, (cell, _) in netlist.cells.items()
+                     if is_scan_flop(cell) and not name.lstrip("\\").startswith("spare_"))
     for chain in chains:
         print(f"chain {chain['chain']:2d} length {chain['length']:4d} lockups {chain['lockups']} "
               f"inverted {chain['inverted']}")

@@ -41,7 +41,7 @@ odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
 # KEEP-OUTS: a cell pushed against a macro
 lassign [list [[$macro getBBox] xMax] [[$macro getBBox] yMin]] macro_right macro_bottom
 foreach inst [$block getInsts] {
-    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+    if {[string match "SDF*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
         set moved $inst
         break
     }
@@ -57,3 +57,21 @@ set net [$si getNet]
 $si disconnect
 write_def $cases/scan_cut.def
 $si connect $net
+
+# SPARE TIES: one spare input taken off its tie and put on a flop's data net
+set spare [$block findInst spare_0_0_NAND2xp5_0]
+set input [$spare findITerm A]
+set tie [$input getNet]
+$input disconnect
+$input connect [[$moved findITerm D] getNet]
+write_def $cases/spare_tie.def
+$input disconnect
+$input connect $tie
+
+# SPARE REACH: the spare scan flops of the western 60 um taken away
+foreach inst [$block getInsts] {
+    if {[string match "spare_*_SDFHx1_*" [$inst getName]] && [lindex [$inst getLocation] 0] < 60000} {
+        odb::dbInst_destroy $inst
+    }
+}
+write_def $cases/spare_reach.def

@@ -71,6 +71,8 @@ foreach {fault pattern} {
     pin_side {FAIL pin sides}
     keep_out {FAIL macro keep-outs}
     scan_cut {FAIL scan stitched}
+    spare_tie {FAIL spare cells}
+    spare_reach {FAIL spare reach}
 } {
     set ::env(PLACED_DEF) $cases/$fault.def
     expect "floorplan, $fault" 0 $pattern $check
