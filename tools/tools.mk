@@ -20,7 +20,7 @@ EQ_BUDGET_S ?= 900
 EQ_LIBRARIES = $(sort $(foreach flavour,RVT LVT SLVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
 	$(ASAP7_NLDM)/fakeregfile_64x64.lib
 
-.PHONY: synth lint equivalence eqcheck eqcheck-synth eqcheck-fault
+.PHONY: synth lint equivalence equivalence-final eqcheck eqcheck-synth eqcheck-fault
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -64,6 +64,11 @@ equivalence: eqcheck
 eqcheck: place
 	@test -f "$(PLACED_NETLIST)" || { echo "no placed netlist at '$(PLACED_NETLIST)'"; exit 1; }
 	$(call run_eqcheck,placed,$(PLACED_NETLIST),layout,scan_out,scan_en,0)
+
+# The final netlist as it stands, for a build whose layout an ECO left
+equivalence-final:
+	@test -f "$(PNR_DIR)/final.v" || { echo "no final netlist at '$(PNR_DIR)/final.v'"; exit 1; }
+	$(call run_eqcheck,final,$(PNR_DIR)/final.v,layout,scan_out,scan_en,0)
 
 # run_eqcheck JOB, NETLIST, STAGE, OUTPUTS ADDED BY SCAN, INPUTS HELD AT 0, EXPECTED EXIT STATUS
 define run_eqcheck
