@@ -21,7 +21,7 @@ define run_view
 		|| { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: publish-views check-views
+.PHONY: publish-views check-views check-views-models check-views-slow-setup check-views-early-clock-tree
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).spef $(LAYOUT_VIEWS) $(CONSTRAINT_VIEWS) $(MODEL_VIEWS)
 
@@ -59,34 +59,59 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	$(call run_view,model_$*,VIEW_STEP=model TIMING_CORNERS="$* $*",$(PNR) -exit)
 
 # LIBERTY READ-BACK
-# The block's own port timing at each corner, under the hand-off constraints without driving cells
-$(VIEW_CHECK_DIR)/block_%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef scripts/compare_liberty.tcl
+# The block's own port timing and clock latencies at each corner, under the hand-off constraints
+# without driving cells
+$(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/block_%.clocks.tsv &: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef scripts/compare_liberty.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
-	cd $(CURDIR) && COMPARE_ROLE=block TIMING_CORNERS="$* $*" HANDOFF_SDC=$< PORT_TABLE=$@ \
+	cd $(CURDIR) && COMPARE_ROLE=block TIMING_CORNERS="$* $*" HANDOFF_SDC=$< PORT_TABLE=$(VIEW_CHECK_DIR)/block_$*.tsv \
+		CLOCK_TABLE=$(VIEW_CHECK_DIR)/block_$*.clocks.tsv \
 		taskset -c $(VIEW_CPUS) $(PNR) -exit scripts/compare_liberty.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
 		|| { tail -20 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
 
 # compare_model LIBERTY, CORNER, LOG
+# The hand-off driving cell is a BUFx2_ASAP7_75t_L, so the model side reads the corner's library of it.
 compare_model = cd $(CURDIR) && COMPARE_ROLE=model VIEW_CORNER=$(2) LIBERTY=$(1) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
-	PORT_TABLE=$(VIEW_CHECK_DIR)/block_$(2).tsv TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) WORK_DIR=$(VIEW_CHECK_DIR) \
+	PORT_TABLE=$(VIEW_CHECK_DIR)/block_$(2).tsv CLOCK_TABLE=$(VIEW_CHECK_DIR)/block_$(2).clocks.tsv \
+	DRIVER_LIBERTY=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_220122.lib.gz \
+	TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) WORK_DIR=$(VIEW_CHECK_DIR) \
 	taskset -c $(VIEW_CPUS) sta -no_splash -threads 1 -exit scripts/compare_liberty.tcl > $(3) 2>&1
 
-# Every good model must pass, and a model with one setup arc made slower must fail on that port.
-SLOWED_PORT := req_tag[40]
-SLOWED_BY_PS := 5
-check-views: $(MODEL_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/block_$(corner).tsv)
+# expect_miss NAME, MISS LINE, WHAT
+define expect_miss
+	@status=0; $(call compare_model,$(VIEW_CHECK_DIR)/$(1).lib,SS,$(VIEW_CHECK_DIR)/$(1).log) || status=$$?; \
+	grep -E '^(FAIL|PASS) liberty' $(VIEW_CHECK_DIR)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL liberty SS' $(VIEW_CHECK_DIR)/$(1).log \
+		|| ! grep -qF '$(2)' $(VIEW_CHECK_DIR)/$(1).log; then \
+		echo "the read-back missed $(3)"; exit 1; fi; \
+	grep -F '$(2)' $(VIEW_CHECK_DIR)/$(1).log; \
+	echo "the read-back failed the model with $(3), as it must"
+endef
+
+READ_BACK_INPUTS := $(MODEL_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/block_$(corner).tsv $(VIEW_CHECK_DIR)/block_$(corner).clocks.tsv)
+
+# Every good model must pass, and each bad copy of the SS model must fail on its changed arc.
+check-views: check-views-models check-views-slow-setup check-views-early-clock-tree
+
+check-views-models: $(READ_BACK_INPUTS)
 	@status=0; for corner in $(VIEW_CORNERS); do \
-		$(call compare_model,$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib,$$corner,$(VIEW_CHECK_DIR)/model_$$corner.log) || status=1; \
+		$(call compare_model,$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib,$${corner},$(VIEW_CHECK_DIR)/model_$$corner.log) || status=1; \
 		grep -E '^(PASS|FAIL) liberty' $(VIEW_CHECK_DIR)/model_$$corner.log || { tail -5 $(VIEW_CHECK_DIR)/model_$$corner.log; status=1; }; \
 	done; exit $$status
+
+SLOWED_PORT := req_tag[40]
+SLOWED_BY_PS := 5
+check-views-slow-setup: $(READ_BACK_INPUTS)
 	tclsh tests/cases/views/slow_arc.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEW_CHECK_DIR)/bad_SS.lib \
 		'$(SLOWED_PORT)' $(SLOWED_BY_PS)
-	@status=0; $(call compare_model,$(VIEW_CHECK_DIR)/bad_SS.lib,SS,$(VIEW_CHECK_DIR)/bad_SS.log) || status=$$?; \
-	grep -E '^(FAIL|PASS) liberty' $(VIEW_CHECK_DIR)/bad_SS.log; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL liberty SS' $(VIEW_CHECK_DIR)/bad_SS.log \
-		|| ! grep -qF 'MISS $(SLOWED_PORT) setup' $(VIEW_CHECK_DIR)/bad_SS.log; then \
-		echo "the read-back missed the slowed arc of $(SLOWED_PORT)"; exit 1; fi; \
-	echo "the read-back failed the model with the slowed arc of $(SLOWED_PORT), as it must"
+	$(call expect_miss,bad_SS,MISS $(SLOWED_PORT) setup,the slowed arc of $(SLOWED_PORT))
+
+# The ring_clk arcs made 5 ps early stand for a model whose clock tree misses registers.
+EARLY_CLOCK := ring_clk
+EARLY_BY_PS := 5
+check-views-early-clock-tree: $(READ_BACK_INPUTS)
+	tclsh tests/cases/liberty/early_clock_tree.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEW_CHECK_DIR)/early_clock_SS.lib \
+		$(EARLY_CLOCK) $(EARLY_BY_PS)
+	$(call expect_miss,early_clock_SS,MISS $(EARLY_CLOCK) clock tree,the $(EARLY_BY_PS) ps early clock tree arcs of $(EARLY_CLOCK))
 
 # PUBLISHED VIEWS
 # The committed abstract and models are copies of the built ones, taken only after the read-back.

@@ -52,6 +52,50 @@ proc port_slacks {} {
     return $slacks
 }
 
+# Least and greatest clock latency of every clock and edge, in ps, from report_clock_latency, whose
+# every line must be known. The arguments are passed on to the report.
+proc clock_latencies {args} {
+    set found {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        with_output_to_variable text [list report_clock_latency -clock $name {*}$args]
+        set edge ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*$|^-+$|^\s+min\s+max$|^\s+[-\d.]+\s+skew$|^\[INFO } $line]} continue
+            if {[regexp {^Clock (\S+)$} $line -> reported]} {
+                if {$reported ne $name} {
+                    error "report_clock_latency -clock $name reported $reported"
+                }
+            } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+                set edge $from
+            } elseif {[regexp {^\s+(-?[\d.]+\s+)?(-?[\d.]+)?\s+(source latency|network latency \S+|internal clock latency)$} $line]} {
+                continue
+            } elseif {$edge ne "" && [regexp {^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+latency$} $line -> least greatest]} {
+                dict set found $name $edge [list $least $greatest]
+            } else {
+                error "clock latency of $name: unexpected line '$line'"
+            }
+        }
+        foreach edge {rise fall} {
+            if {![dict exists $found $name $edge]} {
+                error "clock latency of $name: no total for the $edge edge"
+            }
+        }
+    }
+    return $found
+}
+
+# The driving cell lines of the hand-off constraints, written to a file of their own
+proc driver_sdc {source target} {
+    set lines [lsearch -all -inline -regexp [read_lines $source] {^\s*set_driving_cell\s}]
+    if {![llength $lines]} {
+        error "$source sets no driving cell"
+    }
+    set channel [open $target w]
+    puts $channel [join $lines "\n"]
+    close $channel
+}
+
 # BLOCK SIDE
 # The routed block at one corner, with the extracted parasitics and the hand-off constraints
 # without driving cells, as the models were written. The parasitics are read again after the
@@ -75,6 +119,30 @@ if {$role eq "block"} {
     }
     close $channel
     puts "wrote [dict size $slacks] ports to $table"
+
+    # Clock tree
+    # Nominal, since the model's clock tree arcs carry no derate. First at a sharp edge, as the
+    # models are written, then behind the hand-off driving cell, which tests the arcs' slew tables.
+    unset_timing_derate
+    set rows {}
+    dict for {clock edges} [clock_latencies] {
+        dict for {edge pair} $edges {
+            lappend rows [join [list sharp $clock $edge {*}$pair] "\t"]
+        }
+    }
+    set driver_sdc [file rootname $table].driver.sdc
+    driver_sdc $handoff_sdc $driver_sdc
+    read_sdc $driver_sdc
+    read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).spef
+    dict for {clock edges} [clock_latencies] {
+        dict for {edge pair} $edges {
+            lappend rows [join [list driven $clock $edge {*}$pair] "\t"]
+        }
+    }
+    set channel [open $::env(CLOCK_TABLE) w]
+    puts $channel [join $rows "\n"]
+    close $channel
+    puts "wrote [llength $rows] clock latencies to $::env(CLOCK_TABLE)"
     exit
 }
 
@@ -208,11 +276,75 @@ foreach name $compared_ports {
     }
 }
 
+# Clock tree arcs
+# The model's clock tree arcs against the block's least and greatest clock latency, both without
+# derates, first at a sharp edge and then behind the hand-off driving cell from the corner's library.
+set block_clocks {}
+foreach line [read_lines $::env(CLOCK_TABLE)] {
+    if {$line eq ""} continue
+    if {[llength [split $line "\t"]] != 5} {
+        error "$::env(CLOCK_TABLE): unexpected line '$line'"
+    }
+    lassign [split $line "\t"] condition clock edge least greatest
+    dict set block_clocks $condition $clock $edge [list $least $greatest]
+}
+unset_timing_derate
+set model_clocks [dict create sharp [clock_latencies -include_internal_latency]]
+read_liberty $::env(DRIVER_LIBERTY)
+set driver_sdc $work/wrapper_$corner.driver.sdc
+driver_sdc $handoff_sdc $driver_sdc
+read_sdc $driver_sdc
+dict set model_clocks driven [clock_latencies -include_internal_latency]
+
+set clock_checks 0
+set worst_clock {0.0 -}
+foreach condition {sharp driven} {
+    if {![dict exists $block_clocks $condition]} {
+        lappend misses "MISS clock tree $condition: not in $::env(CLOCK_TABLE)"
+        continue
+    }
+    dict for {clock edges} [dict get $model_clocks $condition] {
+        dict for {edge pair} $edges {
+            if {![dict exists $block_clocks $condition $clock $edge]} {
+                lappend misses "MISS $clock clock tree $condition $edge: no such clock in the block"
+                continue
+            }
+            foreach bound {least greatest} model_latency $pair block_latency [dict get $block_clocks $condition $clock $edge] {
+                incr clock_checks
+                set difference [expr {abs($model_latency - $block_latency)}]
+                if {$difference > [lindex $worst_clock 0]} {
+                    set worst_clock [list $difference "$clock $condition $edge $bound"]
+                }
+                if {$difference > $tolerance} {
+                    lappend misses [format "MISS %s clock tree %s %s %s: block %.2f ps, model %.2f ps" \
+                        $clock $condition $edge $bound $block_latency $model_latency]
+                }
+            }
+        }
+    }
+    foreach clock [dict keys [dict get $block_clocks $condition]] {
+        if {![dict exists $model_clocks $condition $clock]} {
+            lappend misses "MISS $clock clock tree $condition: no such clock in the model"
+        }
+    }
+}
+dict for {condition clocks} $model_clocks {
+    dict for {clock edges} $clocks {
+        dict for {edge pair} $edges {
+            set block_pair -
+            if {[dict exists $block_clocks $condition $clock $edge]} {
+                set block_pair [join [dict get $block_clocks $condition $clock $edge] " to "]
+            }
+            puts [format "clock tree %s %s %s: model %.2f to %.2f ps, block %s ps" $clock $condition $edge {*}$pair $block_pair]
+        }
+    }
+}
+
 foreach line [lrange $misses 0 19] {
     puts $line
 }
-set summary [format "%d checks on %d ports, worst setup difference %.2f ps (%s), worst hold difference %.2f ps (%s), tolerance %.1f ps" \
-    $compared [dict size $block] {*}[dict get $worst setup] {*}[dict get $worst hold] $tolerance]
+set summary [format "%d checks on %d ports, worst setup difference %.2f ps (%s), worst hold difference %.2f ps (%s), %d clock tree checks, worst clock tree difference %.2f ps (%s), tolerance %.1f ps" \
+    $compared [dict size $block] {*}[dict get $worst setup] {*}[dict get $worst hold] $clock_checks {*}$worst_clock $tolerance]
 if {[llength $misses]} {
     puts "FAIL liberty $corner: [llength $misses] misses, $summary"
     exit 1
