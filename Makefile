@@ -40,7 +40,7 @@ signoff: final
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf || status=1; \
-	$(MAKE) check-floorplan check-gds check-shift check-xprop check-views || status=1; \
+	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
 	exit $$status
 
 clean:

@@ -750,7 +750,7 @@ cell (RVT)          count  use
 ``TIEHIx1``         1      ties the set and reset of ``DFFASRHQNx1``
 ==================  =====  ==================================================
 
-An island holds 20 spares and two tie cells (2.93 um2). The mix follows
+An island holds 22 spares and two tie cells (2.93 um2). The mix follows
 the synthesized netlist (47,764 cells), which has 40% complex AND-OR and
 OR-AND gates, 19.5% flops, 17.5% AND and OR gates, 16.6% inverters, 1.8%
 XOR and XNOR gates, and under 1% each of NAND, NOR, AOI, OAI and buffers.

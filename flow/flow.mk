@@ -101,7 +101,7 @@ define stamp
 	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: tech floorplan pdn place cts route eco final views route-image check-gds-merge ir congestion image check-floorplan check-gds check-own FORCE
+.PHONY: tech floorplan pdn place cts route eco final views route-image check-gds-merge ir congestion image check-floorplan check-floorplan-final check-gds check-own FORCE
 
 tech: $(TECH_FILES)
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -214,6 +214,10 @@ CHECK_ENV = FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF) FLOW
 
 check-floorplan: $(PLACED_DEF)
 	cd $(CURDIR) && $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The same on the routed design, whose spares are checked again.
+check-floorplan-final: $(PLACED_DEF) $(PNR_DIR)/final.def
+	cd $(CURDIR) && $(CHECK_ENV) FINAL_DEF=$(PNR_DIR)/final.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 check-gds: $(PNR_DIR)/final.gds
 	python3 scripts/check_gds_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $<

@@ -479,65 +479,83 @@ if {[llength $lengths] == $target_chains} {
 }
 
 # SPARE CELLS
-# Every spare input is on a tie net of the spare islands, every output is open, none is
-# SLVT, and every register has a spare of each kind within spare_reach.
+# Every spare input is on a tie net of the spare islands, every output is open, every spare
+# is RVT, and every register has a spare of each kind within spare_reach. The routed design
+# is held to the same when FINAL_DEF is given.
 proc center_um {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
-set spare_faults {}
-set spare_places [dict create]
-set registers {}
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![string match "spare_*" [$inst getName]]} {
-        if {[regexp {^(SDF|DFF|DLL|DHL)} $master_name]} {
-            lappend registers [center_um $inst]
-        }
-        continue
-    }
-    if {[string match "*_SL" $master_name]} {
-        lappend spare_faults "[$inst getName] is SLVT"
-    }
-    if {[string match "TIE*" $master_name]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set net [$iterm getNet]
-            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-            if {$driver eq "" || ![string match "spare_*" [[$driver getInst] getName]]
-                || ![string match "TIE*" [[[$driver getInst] getMaster] getName]]} {
-                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie"
-            }
-        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is connected"
-        }
-    }
-    dict lappend spare_places [lindex [split $master_name _] 0] [center_um $inst]
-}
-result [expr {[dict size $spare_places] > 0 && [llength $spare_faults] == 0}] "spare cells" \
-    [expr {[llength $spare_faults] ? "[llength $spare_faults] faults: [lrange $spare_faults 0 3]" : "[dict size $spare_places] kinds, inputs tied, outputs open, no SLVT"}]
 
-set reach_faults {}
-set farthest 0.0
-dict for {kind places} $spare_places {
-    foreach register $registers {
-        lassign $register x y
-        set nearest 1e9
-        foreach place $places {
-            set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
+proc check_spares {block label} {
+    global spare_reach
+    set spare_faults {}
+    set spare_places [dict create]
+    set registers {}
+    set spare_count 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match "spare_*" [$inst getName]]} {
+            if {[regexp {^(SDF|DFF|DLL|DHL)} $master_name]} {
+                lappend registers [center_um $inst]
+            }
+            continue
+        }
+        incr spare_count
+        if {![string match "*_R" $master_name]} {
+            lappend spare_faults "[$inst getName] is $master_name, not RVT"
+        }
+        if {[string match "TIE*" $master_name]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+                if {$driver eq "" || ![string match "spare_*" [[$driver getInst] getName]]
+                    || ![string match "TIE*" [[[$driver getInst] getMaster] getName]]} {
+                    lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie"
+                }
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is connected"
             }
         }
-        set farthest [expr {max($farthest, $nearest)}]
-        if {$nearest > $spare_reach} {
-            lappend reach_faults [format "%s at %.1f um from (%.1f, %.1f)" $kind $nearest $x $y]
+        dict lappend spare_places [lindex [split $master_name _] 0] [center_um $inst]
+    }
+    result [expr {[dict size $spare_places] > 0 && [llength $spare_faults] == 0}] "spare cells$label" \
+        [expr {[llength $spare_faults] ? "[llength $spare_faults] faults: [lrange $spare_faults 0 3]" : "$spare_count cells of [dict size $spare_places] kinds and ties, inputs tied, outputs open, all RVT"}]
+
+    set reach_faults {}
+    set farthest 0.0
+    dict for {kind places} $spare_places {
+        foreach register $registers {
+            lassign $register x y
+            set nearest 1e9
+            foreach place $places {
+                set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            set farthest [expr {max($farthest, $nearest)}]
+            if {$nearest > $spare_reach} {
+                lappend reach_faults [format "%s at %.1f um from (%.1f, %.1f)" $kind $nearest $x $y]
+            }
         }
     }
+    result [expr {[dict size $spare_places] > 0 && [llength $reach_faults] == 0}] "spare reach$label" \
+        [expr {[llength $reach_faults] ? "[llength $reach_faults] misses over $spare_reach um: [lrange $reach_faults 0 2]" : [format "every register within %.1f um of each kind, limit %.0f um" $farthest $spare_reach]}]
 }
-result [expr {[dict size $spare_places] > 0 && [llength $reach_faults] == 0}] "spare reach" \
-    [expr {[llength $reach_faults] ? "[llength $reach_faults] misses over $spare_reach um: [lrange $reach_faults 0 2]" : [format "every register within %.1f um of each kind, limit %.0f um" $farthest $spare_reach]}]
+
+check_spares $block ""
+if {[info exists ::env(FINAL_DEF)] && $::env(FINAL_DEF) ne ""} {
+    if {![file readable $::env(FINAL_DEF)]} {
+        result 0 "spare cells, routed" "cannot read $::env(FINAL_DEF)"
+    } else {
+        set final_db [odb::dbDatabase_create]
+        read_libraries $final_db
+        check_spares [[odb::read_def [$final_db getTech] $::env(FINAL_DEF)] getBlock] ", routed"
+    }
+}
 
 finish

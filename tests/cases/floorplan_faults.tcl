@@ -75,3 +75,10 @@ foreach inst [$block getInsts] {
     }
 }
 write_def $cases/spare_reach.def
+
+# SPARE FLAVOUR: one spare inverter swapped to LVT
+set spare [$block findInst spare_0_0_INVx1_0]
+set master [$spare getMaster]
+$spare swapMaster [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+write_def $cases/spare_flavour.def
+$spare swapMaster $master

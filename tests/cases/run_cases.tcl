@@ -73,6 +73,7 @@ foreach {fault pattern} {
     scan_cut {FAIL scan stitched}
     spare_tie {FAIL spare cells}
     spare_reach {FAIL spare reach}
+    spare_flavour {FAIL spare cells: 1 faults}
 } {
     set ::env(PLACED_DEF) $cases/$fault.def
     expect "floorplan, $fault" 0 $pattern $check
