@@ -10,6 +10,7 @@ export FLOW_HOME
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 include formal/model.mk
 
 .PHONY: all test bench early placed-sims signoff clean
