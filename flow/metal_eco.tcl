@@ -259,6 +259,17 @@ foreach sink $sinks {
 }
 
 # Wires of every touched net go, so that the router lays them again.
+proc routed_length {nets} {
+    set length 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
+    expr {$length / 1000.0}
+}
+set length_before [routed_length [dict values $touched]]
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -281,6 +292,9 @@ close $channel
 if {$violations > 0} {
     error "the ECO route left $violations violations, see $results/eco_drc.rpt"
 }
+
+puts [format "eco: routed length of the %d touched nets %.1f um before, %.1f um after" \
+    [dict size $touched] $length_before [routed_length [dict values $touched]]]
 
 # NO INSTANCE CHANGED
 if {[instance_state] ne $base_state} {
