@@ -1,4 +1,4 @@
-include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml"]
+include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.faults.toml"]
 design = "design.json"
 
 # The layout folder can be pointed at a saved copy with -D layout=FOLDER.

@@ -1,9 +1,15 @@
+// The ECO drill ends the depth limit's range below the queue depth
+`ifndef PRF_DEPTH_LIMIT_MAX
+`define PRF_DEPTH_LIMIT_MAX 6
+`endif
+
 package prf_ref_model;
 
   localparam int READ_PORTS = 12;
   localparam int WRITE_PORTS = 4;
   localparam int BANKS = 8;
   localparam int TAGS = 512;
+  localparam int DEPTH_LIMIT_MAX = `PRF_DEPTH_LIMIT_MAX;   // top of the DEPTH register's range
   localparam int RETURN_LIMIT = 200;       // core cycles from request to operand
   localparam int FREE_LATENCY_LIMIT = 6;
   localparam int RECORDS = 8192;           // read records kept for the conflict-free test
@@ -158,6 +164,23 @@ package prf_ref_model;
       next_id++;
       reads++;
       return read.id;
+    endfunction
+
+    // Oldest read of a port still waiting for its operand, or -1
+    function int next_read(int port);
+      return pending_size[port] ? pending[port][pending_head[port]].id : -1;
+    endfunction
+
+    function int next_tag(int port);
+      return pending_size[port] ? pending[port][pending_head[port]].tag : -1;
+    endfunction
+
+    // A read whose tag was written at its own edge or later may have been forwarded, also
+    // when its scheduling was delayed.
+    function bit maybe_forwarded(int port);
+      read_t read = pending[port][pending_head[port]];
+      int    last = model.newest[read.tag];
+      return last >= 0 && model.log[last].cycle >= read.cycle - 1;
     endfunction
 
     function int returned_at(int id);

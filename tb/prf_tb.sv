@@ -2,6 +2,8 @@ module prf_tb;
   import prf_ref_model::*;
 
   localparam int QUEUE_DEPTH = 6;
+  // Trials whose return edges are worked out for a limit that reaches the queue depth
+  localparam bit FULL_LIMIT = DEPTH_LIMIT_MAX == QUEUE_DEPTH;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int HOLD_RELEASE_LIMIT = 1500;     // core cycles from reset release to hold low
   localparam int RING_REPLY_LIMIT = 60;         // ring cycles
@@ -121,7 +123,7 @@ module prf_tb;
   int            bad_owner_writes = 0;
   bit            status_clean = 1'b1;      // no bad-owner writeback, so STATUS[0] must read 0
   logic [1:0]    ring_ctrl = 2'b11;        // ring registers as the bench expects them
-  logic [2:0]    ring_depth = 3'(QUEUE_DEPTH);
+  logic [2:0]    ring_depth = 3'(DEPTH_LIMIT_MAX);
   int            writes_accepted = 0;
   logic [11:0]   hold_log[256];            // hold as sampled at each edge, by edge % 256
   logic [63:0]   last_operand[READ_PORTS];
@@ -168,12 +170,37 @@ module prf_tb;
     return sum;
   endfunction
 
+  // A bank grants at most two reads a cycle, one on each macro copy. Two reads granted on one
+  // copy share its read address, so the operands of that bank at one edge carry a tag that
+  // no port asked for, or more than two tags.
+  function automatic void check_bank_grants();
+    int tags[BANKS][$];
+    bit stray[BANKS];
+    foreach (stray[bank])
+      stray[bank] = 1'b0;
+    for (int port = 0; port < READ_PORTS; port++)
+      if (opnd_valid[port] === 1'b1 && board.next_read(port) >= 0 && !board.maybe_forwarded(port)) begin
+        int tag = int'(opnd_tag[9 * port +: 9]);
+        int bank = board.next_tag(port) >> 6;
+        if (tag != board.next_tag(port))
+          stray[bank] = 1'b1;
+        if (!(tag inside {tags[bank]}))
+          tags[bank].push_back(tag);
+      end
+    foreach (tags[bank])
+      a_two_grants: assert (!stray[bank] && tags[bank].size() <= 2)
+        else $error("cycle %0d: bank %0d returned tags %p at one edge, not the two or fewer that its ports asked for",
+                    core_edge, bank, tags[bank]);
+  endfunction
+
   task automatic core_monitor();
     logic [11:0] hold_now = hold;
     bit judge = core_edge >= core_judge_from;
 
     if (judge && $isunknown({hold, opnd_valid}))
       board.fail($sformatf("cycle %0d: hold %03h or opnd_valid %03h unknown", core_edge, hold, opnd_valid));
+    if (judge && !$isunknown(opnd_valid))
+      check_bank_grants();
 
     for (int port = 0; port < READ_PORTS; port++)
       if (judge && opnd_valid[port] === 1'b1) begin
@@ -470,6 +497,8 @@ module prf_tb;
   int               snapshot_captures[$];         // ring edges at which a polled register changed
   int               snapshot_reset_state = 0;
   real              snapshot_zero_from = 0.0;     // time of E51 after the last core reset
+  real              snapshot_due = 1.0e12;        // CONFLICT01 must show the counts since the reset by then
+  real              snapshot_stale = 0.0;         // latest read of an older snapshot after E51, from E51
   int               snapshot_reads = 0;
   real              snapshot_fall_time = 0.0;
   bit               snapshot_in_flight = 1'b0;    // pre-reset snapshot captured after rst_n fell
@@ -482,8 +511,8 @@ module prf_tb;
   function automatic logic [2:0] clamp_depth(logic [2:0] value);
     if (value < 1)
       return 3'd1;
-    if (value > QUEUE_DEPTH)
-      return 3'(QUEUE_DEPTH);
+    if (value > DEPTH_LIMIT_MAX)
+      return 3'(DEPTH_LIMIT_MAX);
     return value;
   endfunction
 
@@ -567,6 +596,12 @@ module prf_tb;
     else if (oldest >= snapshot_reset_state && sample_time < snapshot_zero_from)
       board.fail($sformatf("ring cycle %0d: CONFLICT register %0d reads %08h, the counts since the core reset, before E51",
                            sample_edge, CONFLICT01 + register, value));
+    else if (register == 0 && newest < snapshot_reset_state && sample_time >= snapshot_due)
+      board.fail($sformatf("ring cycle %0d: CONFLICT01 still reads %08h from before the core reset %.1f ns after E51, so the first snapshot after the reset was lost or late",
+                           sample_edge, value, sample_time - snapshot_zero_from));
+    if (register == 0 && newest >= 0 && newest < snapshot_reset_state && sample_time >= snapshot_zero_from &&
+        sample_time - snapshot_zero_from > snapshot_stale)
+      snapshot_stale = sample_time - snapshot_zero_from;
     if (oldest > snapshot_floor[register])
       snapshot_floor[register] = oldest;
     snapshot_current[register] = newest >= 0 && newest == snapshot_states.size() - 1;
@@ -620,7 +655,7 @@ module prf_tb;
 
   task automatic ring_reset_defaults();
     ring_ctrl = 2'b11;
-    ring_depth = 3'(QUEUE_DEPTH);
+    ring_depth = 3'(DEPTH_LIMIT_MAX);
     ring_resets++;
   endtask
 
@@ -738,6 +773,14 @@ module prf_tb;
       step();
       waited++;
     end
+  endtask
+
+  // With the ring idle, hold is first sampled 0 at E53 on every port.
+  task automatic check_hold_release(string label);
+    foreach (hold_release_edge[port])
+      if (hold_release_edge[port] != core_release + 52)
+        board.fail($sformatf("%s: port %0d first sampled hold 0 at E%0d after the core reset, expected E53",
+                             label, port, hold_release_edge[port] - core_release + 1));
   endtask
 
   task automatic drain();
@@ -1224,8 +1267,9 @@ module prf_tb;
   // K ports read bank b together and then bank c. Bank b grants two of them a cycle, so
   // their reads of c turn eligible two a cycle and go at once, one edge after the port's
   // read of b. Up to two free reads of c go ahead of them.
-  task automatic paired_trial(int target, int blockers, int free_reads);
+  task automatic paired_trial(int target, int requested, int free_reads);
     int blocker_bank = (target + 1 + pick(7)) % BANKS;
+    int blockers = requested > DEPTH_LIMIT_MAX ? DEPTH_LIMIT_MAX : requested;
     int ports[$];
     int first_id[READ_PORTS];
     int second_id[READ_PORTS];
@@ -1315,20 +1359,23 @@ module prf_tb;
                              first, i, tag, target, board.returned_at(ids[i]) - first));
   endtask
 
-  // Six reads fill bank b, two more reads of b take the places of the first two granted, and
-  // two pairs of other ports read their tags one edge later. The two later reads then wait
-  // behind four older entries, so each pair joins one of them and comes back with it at edge
-  // 8. A port that got an entry of its own as well would get a second operand at edge 9.
-  // Rotation r and swap give every port each role in turn.
+  // Reads up to the depth limit fill bank b, two more reads of b take the places of the first
+  // two granted, and two pairs of other ports read their tags one edge later. The two later
+  // reads then wait behind older entries, so each pair joins one of them and comes back with
+  // it (at edge 8 with a limit of 6). A port that got an entry of its own as well would get a
+  // second operand a cycle later. Rotation r and swap give every port each role in turn.
   task automatic crowd_join_trial(int bank, int rotation, bit swap);
     int ports[READ_PORTS];
     int base = pick(56);
+    int fill = DEPTH_LIMIT_MAX;
     int late_tag[2];
     int fill_id[6];
     int late_id[2];
     int join_id[4];
     int got[$];
-    int wanted[$] = '{5, 5, 6, 6, 7, 7};
+    int wanted[$];
+    int late_got[$];
+    int late_wanted[$];
     int first;
 
     drain();
@@ -1336,11 +1383,15 @@ module prf_tb;
       ports[i] = (i + 4 * rotation) % READ_PORTS;
     foreach (late_tag[i])
       late_tag[i] = (bank << 6) | (base + 6 + i);
+    for (int i = 0; i < fill; i++)
+      wanted.push_back(5 + i / 2);
+    for (int i = 0; i < 2; i++)
+      late_wanted.push_back(5 + (fill + i) / 2);
     first = core_edge + 1;
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < fill; i++)
       read_tag(ports[6 + i], (bank << 6) | (base + i));
     step();
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < fill; i++)
       fill_id[i] = sent_id(ports[6 + i], first);
     for (int i = 0; i < 2; i++)
       read_tag(ports[4 + i], late_tag[i]);
@@ -1354,30 +1405,36 @@ module prf_tb;
       join_id[i] = sent_id(ports[i], first + 2);
     step(10);
 
-    foreach (fill_id[i])
+    for (int i = 0; i < fill; i++)
       got.push_back(board.returned_at(fill_id[i]) - first);
     got.sort();
     if (got != wanted)
-      board.fail($sformatf("cycle %0d: six reads of bank %0d came back at %p, expected 5 5 6 6 7 7", first, bank, got));
+      board.fail($sformatf("cycle %0d: %0d reads of bank %0d came back at %p, expected %p", first, fill, bank, got, wanted));
     foreach (late_id[i])
-      if (board.returned_at(late_id[i]) - first != 8)
-        board.fail($sformatf("cycle %0d: read of bank %0d behind a full queue came back at %0d, expected 8",
-                             first, bank, board.returned_at(late_id[i]) - first));
+      late_got.push_back(board.returned_at(late_id[i]) - first);
+    late_got.sort();
+    if (late_got != late_wanted)
+      board.fail($sformatf("cycle %0d: reads of bank %0d behind a full queue came back at %p, expected %p",
+                           first, bank, late_got, late_wanted));
     foreach (join_id[i])
-      if (board.returned_at(join_id[i]) - first != 8)
-        board.fail($sformatf("cycle %0d port %0d: read joining a waiting entry of bank %0d came back at %0d, expected 8",
-                             first, ports[i], bank, board.returned_at(join_id[i]) - first));
+      if (board.returned_at(join_id[i]) != board.returned_at(late_id[(i / 2) ^ swap]))
+        board.fail($sformatf("cycle %0d port %0d: read joining a waiting entry of bank %0d came back at %0d, the entry at %0d",
+                             first, ports[i], bank, board.returned_at(join_id[i]) - first,
+                             board.returned_at(late_id[(i / 2) ^ swap]) - first));
   endtask
 
   // QUEUE AGE PATTERNS
-  // Fixed patterns of reads of one bank, one string a port and one digit a read, each digit
-  // the first edge at which the read may be sent. A port's later reads wait in the queue
+  // Fixed patterns of reads of one bank, one string a port and one character a read, each
+  // giving the first edge at which the read may be sent. A port's later reads wait in the queue
   // behind its earlier ones, which orders the entries by age in many ways. Each pattern runs
   // from twelve successive cycle counts, so that it meets every port order the design may use
-  // in a cycle. The nine were picked from 4,800 random patterns so that together they leave an
-  // eligible entry with exactly two older eligible entries at every pair of queue positions
-  // that any of those reached. An arbiter that grants a third entry shows there.
-  localparam int AGE_PATTERNS = 9;
+  // in a cycle. The first nine were picked from 4,800 random patterns so that together they
+  // leave an eligible entry with exactly two older eligible entries at every pair of queue
+  // positions that any of those reached. An arbiter that grants a third entry shows there.
+  // The tenth adds slot 4 behind slots 0 and 5, which no random pattern reached: ports 4 and 6
+  // merge, each queues one read behind the merged entry, and after its grant three waiting
+  // entries fill slots 1 to 3 below a fresh read in slot 4.
+  localparam int AGE_PATTERNS = 10;
 
   string age_pattern[AGE_PATTERNS][READ_PORTS] = '{
     '{"023", "01", "1", "2", "", "134", "", "234", "", "", "235", "0"},
@@ -1388,10 +1445,19 @@ module prf_tb;
     '{"0", "", "", "134", "12", "", "1", "01", "02", "12", "0", ""},
     '{"3", "3", "0", "123", "124", "234", "", "013", "", "0", "34", ""},
     '{"", "", "", "2", "1", "12", "24", "", "234", "134", "0", ""},
-    '{"", "1", "123", "2", "124", "02", "", "1", "0", "0", "", "2"}
+    '{"", "1", "123", "2", "124", "02", "", "1", "0", "0", "", "2"},
+    '{"1", "1", "1", "1", "B24", "2", "B24", "", "d", "d", "d4", "4"}
   };
 
-  task automatic age_pattern_trial(int pattern, int bank);
+  // A digit reads bank b and a small letter (a for 0) the next bank, which holds a port's later
+  // reads of bank b back until that read is granted. A capital letter reads one tag of bank b
+  // that every capital of the same letter shares, so reads sent together merge.
+  function automatic int pattern_edge(string reads, int index);
+    byte code = reads[index];
+    return code >= "a" ? int'(code - "a") : code >= "A" ? int'(code - "A") : int'(code - "0");
+  endfunction
+
+  task automatic age_pattern_trial(string pattern[READ_PORTS], int bank);
     bit done[12];
     foreach (done[i])
       done[i] = 1'b0;
@@ -1408,9 +1474,14 @@ module prf_tb;
       for (int offset = 0; offset < 20; offset++) begin
         left = 1'b0;
         for (int port = 0; port < READ_PORTS; port++) begin
-          string reads = age_pattern[pattern][port];
-          if (sent[port] < reads.len() && !plan_read[port] && reads.substr(sent[port], sent[port]).atoi() <= offset) begin
-            read_tag(port, (bank << 6) | next_entry);
+          string reads = pattern[port];
+          if (sent[port] < reads.len() && !plan_read[port] && pattern_edge(reads, sent[port]) <= offset) begin
+            byte code = reads[sent[port]];
+            int  target = code >= "a" ? (bank + 1) % BANKS : bank;
+            if (code >= "A" && code < "a")
+              read_tag(port, (bank << 6) | (48 + int'(code - "A")));
+            else
+              read_tag(port, (target << 6) | next_entry);
             next_entry++;
             sent[port]++;
           end
@@ -1555,6 +1626,10 @@ module prf_tb;
     snapshot_poll = -1;
   endtask
 
+  // The first snapshot after a core reset starts at E51 and the ring captures it within four
+  // ring edges, so no read sampled 40 ns after E51 may return an older snapshot.
+  localparam real SNAPSHOT_DUE_NS = 40.0;
+
   // rst_n is first sampled low at the (phase + 1)th core edge after ring edge capture + offset.
   task automatic snapshot_reset(int capture, int offset, int phase);
     do
@@ -1567,6 +1642,7 @@ module prf_tb;
     snapshot_push();
     snapshot_reset_state = snapshot_states.size() - 1;
     snapshot_zero_from = 1.0e12;
+    snapshot_due = 1.0e12;
     snapshot_in_flight = 1'b0;
     core_delay_ns = 0.1;
     core_action = RESET_ASSERT;
@@ -1574,6 +1650,7 @@ module prf_tb;
     core_action = RESET_RELEASE;
     step();
     snapshot_zero_from = $realtime + 50.0 * period_ns;
+    snapshot_due = snapshot_zero_from + SNAPSHOT_DUE_NS;
   endtask
 
   task automatic snapshot_wait_current(string label);
@@ -1602,6 +1679,8 @@ module prf_tb;
     // one conflict group in every bank, so that both halves of each register differ from 0
     for (int bank = 0; bank < BANKS; bank++) begin
       burst_sizes = '{3 + pick(4), 0, 0, 0};
+      if (burst_sizes[0] > DEPTH_LIMIT_MAX)
+        burst_sizes[0] = DEPTH_LIMIT_MAX;
       void'(burst_plan());
       snapshot_counts[bank] += 16'(burst_misses);
       snapshot_push();
@@ -1704,7 +1783,7 @@ module prf_tb;
       end while (burst_sizes[join_group] == 0 || burst_first_grant[join_group] <= join_group + join_delay + 1);
       burst_trial(trial % BANKS, join_group, join_delay, 1'b0);
     end
-    for (int trial = 0; trial < 3 * BANKS; trial++)
+    for (int trial = 0; trial < (FULL_LIMIT ? 3 * BANKS : 0); trial++)
       twin_trial(trial % BANKS);
     for (int trial = 0; trial < 6 * BANKS; trial++)
       crowd_join_trial(trial % BANKS, trial / BANKS / 2, trial / BANKS % 2);
@@ -1712,7 +1791,7 @@ module prf_tb;
 
   task automatic test_duplicates(bit apart);
     for (int pass = 0; pass < 2; pass++) begin
-      set_settings(1'b1, pass == 0, QUEUE_DEPTH);
+      set_settings(1'b1, pass == 0, DEPTH_LIMIT_MAX);
       repeat (30)
         duplicate_trial(apart);
     end
@@ -1789,7 +1868,7 @@ module prf_tb;
       burst_sizes = '{0, 0, 0, 0};
       case (trial / BANKS)
         0: burst_sizes[0] = 1;
-        1: burst_sizes[0] = 3 + trial % 4;
+        1: burst_sizes[0] = 3 + trial % 4 > DEPTH_LIMIT_MAX ? DEPTH_LIMIT_MAX : 3 + trial % 4;
         2: burst_sizes = '{4, 2, 0, 0};
         default: burst_random(READ_PORTS);
       endcase
@@ -1803,7 +1882,7 @@ module prf_tb;
     check_conflicts(counts, "bursts");
 
     // a port with one read pending queues its next read at once
-    repeat (3 * BANKS) begin
+    repeat (FULL_LIMIT ? 3 * BANKS : 0) begin
       burst_sizes = '{6, 1 + pick(2), 0, 0};
       burst_trial(pick(BANKS), -1, 0, 1'b1);
     end
@@ -1812,7 +1891,7 @@ module prf_tb;
     watchdog_cycles = core_edge + 40000;
     for (int pattern = 0; pattern < AGE_PATTERNS; pattern++)
       for (int bank = 0; bank < BANKS; bank++)
-        age_pattern_trial(pattern, bank);
+        age_pattern_trial(age_pattern[pattern], bank);
   endtask
 
   task automatic forward_trial();
@@ -1843,10 +1922,10 @@ module prf_tb;
     bit merge_list[3] = '{1'b0, 1'b0, 1'b1};
     bit forward_list[3] = '{1'b1, 1'b0, 1'b1};
     for (int pass = 0; pass < 3; pass++) begin
-      set_settings(merge_list[pass], forward_list[pass], QUEUE_DEPTH);
+      set_settings(merge_list[pass], forward_list[pass], DEPTH_LIMIT_MAX);
       repeat (25)
         forward_trial();
-      check_settings(merge_list[pass], forward_list[pass], QUEUE_DEPTH, $sformatf("forward pass %0d", pass));
+      check_settings(merge_list[pass], forward_list[pass], DEPTH_LIMIT_MAX, $sformatf("forward pass %0d", pass));
     end
   endtask
 
@@ -1949,7 +2028,7 @@ module prf_tb;
       ring_chain_read(hop, pick(8));
 
     // conflict counters under a hot bank
-    ring_write(DEPTH, 32'(QUEUE_DEPTH));
+    ring_write(DEPTH, 32'(DEPTH_LIMIT_MAX));
     wait_settings();
     drain();
     hot_bank = 4;
@@ -1996,6 +2075,50 @@ module prf_tb;
     ring_read(DEPTH, value);
     wait_settings();
     check_settings(1'b0, 1'b1, 1, "after ring reset");
+
+    saturate_conflicts(pick(BANKS));
+  endtask
+
+  // CONFLICT SATURATION
+  // A hot bank counts about one conflict a cycle, so its counter reaches 16'hffff after some
+  // 55,000 cycles. It must stay there while conflicts go on, and the other half of the
+  // register must not move.
+  task automatic saturate_conflicts(int bank);
+    logic [31:0] pair;
+    logic [15:0] neighbour;
+    int          last = 0;
+    int          count = 0;
+    int          start;
+
+    ring_write(DEPTH, 32'(DEPTH_LIMIT_MAX));
+    wait_settings();
+    drain();
+    ring_step(20);
+    ring_read(CONFLICT01 + bank / 2, pair);
+    neighbour = conflict_count(pair, bank ^ 1);
+    watchdog_cycles = core_edge + 120000;
+    start = core_edge;
+    hot_bank = bank;
+    traffic = TRAFFIC_HOT;
+    for (int poll = 0; poll < 100 && count != 16'hffff; poll++) begin
+      step(1000);
+      ring_read(CONFLICT01 + bank / 2, pair);
+      count = int'(conflict_count(pair, bank));
+      if (count < last)
+        board.fail($sformatf("cycle %0d: conflict counter of bank %0d fell from %0d to %0d", core_edge, bank, last, count));
+      last = count;
+    end
+    if (count != 16'hffff)
+      board.fail($sformatf("conflict counter of bank %0d reached only %0d in %0d cycles of hot traffic", bank, count,
+                           core_edge - start));
+    step(500);
+    drain();
+    ring_step(20);
+    ring_read(CONFLICT01 + bank / 2, pair);
+    if (conflict_count(pair, bank) !== 16'hffff || conflict_count(pair, bank ^ 1) !== neighbour)
+      board.fail($sformatf("CONFLICT register %0d reads %08h after saturating bank %0d, expected ffff beside %04h",
+                           CONFLICT01 + bank / 2, pair, bank, neighbour));
+    $display("SATURATION bank %0d counted 65535 conflicts within %0d cycles of hot traffic", bank, core_edge - start);
   endtask
 
   task automatic test_core_reset();
@@ -2040,6 +2163,7 @@ module prf_tb;
     read_tag(8, pair);
     read_tag(9, pair);
     wait_hold_release();
+    check_hold_release("core reset in mid-traffic");
     step(2);
     for (int port = 0; port < 10; port++)
       if (plan_read[port] || plan_read_edge[port] != hold_release_edge[port] + 1)
@@ -2109,7 +2233,7 @@ module prf_tb;
     step(100);
     drain();
     wait_settings();
-    check_settings(1'b1, 1'b1, QUEUE_DEPTH, "after ring reset");
+    check_settings(1'b1, 1'b1, DEPTH_LIMIT_MAX, "after ring reset");
 
     // with the synchronizers bypassed the ring reset acts straight from the pin
     ring_write(CTRL, 32'd0);
@@ -2163,7 +2287,7 @@ module prf_tb;
     check_settings(1'b0, 1'b0, 1, "after short core resets");
 
     // counters still come across
-    ring_write(DEPTH, 32'(QUEUE_DEPTH));
+    ring_write(DEPTH, 32'(DEPTH_LIMIT_MAX));
     wait_settings();
     read_conflicts(counts);
     hot_bank = 7;
@@ -2196,7 +2320,7 @@ module prf_tb;
       ring_read(DEPTH, value);
     end
     wait_settings();
-    check_settings(1'b1, 1'b1, QUEUE_DEPTH, "after short ring resets");
+    check_settings(1'b1, 1'b1, DEPTH_LIMIT_MAX, "after short ring resets");
     read_conflicts(counts);
     hot_bank = 7;
     traffic = TRAFFIC_HOT;
@@ -2229,7 +2353,16 @@ module prf_tb;
       if (trial == 0)
         $display("SNAPSHOT captures every %0d ring cycles", period);
     end
+
+    // Resets two ring cycles after a capture, while the ring's acknowledge of it is still
+    // high. A sender that took that acknowledge for its next snapshot would lose the snapshot.
+    for (int trial = 0; trial < 8; trial++) begin
+      int period;
+      snapshot_trial(2, trial, period);
+    end
     snapshot_watch = 1'b0;
+    $display("SNAPSHOT 8 core resets with the acknowledge of a capture still high; CONFLICT01 read the snapshot from before a reset at most %.1f ns after E51",
+             snapshot_stale);
     $display("SNAPSHOT 40 core resets around a capture, %0d of them with the snapshot in flight captured after rst_n fell",
              snapshot_in_flight_trials);
     $display("SNAPSHOT %0d CONFLICT reads checked, %0d captures off the measured period", snapshot_reads,
@@ -2302,6 +2435,7 @@ module prf_tb;
     step(6);
     core_action = RESET_RELEASE;
     wait_hold_release();
+    check_hold_release(case_name);
     step(20);
     foreach (earlier[port])
       if (operand_total[port] != earlier[port])
@@ -2507,7 +2641,7 @@ module prf_tb;
     real rate;
 
     case_start("ring-lost-write");
-    ring_write(DEPTH, 32'(QUEUE_DEPTH));
+    ring_write(DEPTH, 32'(DEPTH_LIMIT_MAX));
     wait_settings();
     tickets[0] = ring_issue(0, RING_WRITE, DEPTH, 32'd2);
     tickets[1] = ring_issue(0, RING_WRITE, DEPTH, 32'd1);
@@ -2523,7 +2657,6 @@ module prf_tb;
   task automatic case_no_request();
     real rate;
     int  spread;
-    int  early = NEVER;
 
     case_start("ring-no-request");
     set_settings(1'b0, 1'b1, 1);
@@ -2534,11 +2667,7 @@ module prf_tb;
     core_action = RESET_RELEASE;
     step();
     wait_hold_release();
-    foreach (hold_release_edge[port])
-      if (hold_release_edge[port] < early)
-        early = hold_release_edge[port];
-    if (early < core_release + 52)
-      case_fail($sformatf("hold fell at E%0d, before the settings can reach the core at E51", early - core_release + 1));
+    check_hold_release(case_name);
     measure_hot(pick(BANKS), rate);
     if (rate > 1.05)
       case_fail($sformatf("hot bank gave %.2f operands a cycle after the core reset, with DEPTH 1 in the ring", rate));
@@ -2546,7 +2675,7 @@ module prf_tb;
     if (spread < 12)
       case_fail($sformatf("twelve reads of one tag came back in %0d cycles after the core reset, with merging off in the ring",
                           spread));
-    set_settings(1'b1, 1'b1, QUEUE_DEPTH);
+    set_settings(1'b1, 1'b1, DEPTH_LIMIT_MAX);
   endtask
 
   task automatic test_model_cases();
@@ -2554,10 +2683,10 @@ module prf_tb;
     case_reset_request();
 
     case_start("interface-hold");
-    for (int port = 0; port < READ_PORTS; port++)
+    for (int port = 0; port < (FULL_LIMIT ? READ_PORTS : 0); port++)
       case_hold(port % BANKS, port);
 
-    set_settings(1'b1, 1'b0, QUEUE_DEPTH);
+    set_settings(1'b1, 1'b0, DEPTH_LIMIT_MAX);
     case_start("sched-join-granted-drop");
     for (int bank = 0; bank < BANKS; bank++)
       case_join_granted(bank, 1'b0);
@@ -2568,7 +2697,7 @@ module prf_tb;
     for (int bank = 0; bank < BANKS; bank++)
       case_pending_pair(bank, 1'b0);
 
-    set_settings(1'b1, 1'b1, QUEUE_DEPTH);
+    set_settings(1'b1, 1'b1, DEPTH_LIMIT_MAX);
     case_start("sched-forward-pending");
     for (int bank = 0; bank < BANKS; bank++)
       case_pending_pair(bank, 1'b1);

@@ -1,0 +1,34 @@
+# FAULTS OF RELEASE 1.1
+# A double grant of one macro copy, one planted fault behind each model case that had none, and
+# a core quiet period that moves the first hold release and the first snapshot after a reset.
+[[fault]]
+patch = "tests/cases/faults/bank_double_grant.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/request_kept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hold_from_current_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/merge_with_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/head_waits_for_queued.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/forward_with_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/write_lost_at_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_quiet_too_long.patch"
+fails = "bench"
