@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/metal_eco.mk
+include flow/eco_checks.mk
 include formal/model.mk
 
 .PHONY: all test bench early placed-sims signoff clean
@@ -34,7 +35,8 @@ placed-sims: place
 	$(MAKE) check-shift check-xprop CHECK_NETLIST=$(PLACED_NETLIST)
 
 # FULL SIGN-OFF
-# The sign-off command first, then the own checks on the same database. SIGNOFF_FLAGS=--record
+# The sign-off command first, then the own checks on the same database, then the drill's
+# metal-only ECO on that database with its own checks and sign-off. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, and --release applies the release bars.
 # The views are made before the run, which compares the published ones with them.
 signoff: final
@@ -42,6 +44,7 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf || status=1; \
 	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
+	$(MAKE) signoff-eco ECO=eco/drill || status=1; \
 	exit $$status
 
 clean:

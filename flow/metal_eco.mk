@@ -18,7 +18,7 @@ metal-eco: eco-layout eco-checks eco-views
 
 # RTL COPY
 $(ECO_BUILD)/rtl.inputs: FORCE
-	$(call stamp,$@,$(DESIGN_FILES) design.json $(wildcard $(ECO)/rtl.patch),$(ECO_BENCH_DEFINES))
+	$(call stamp,$@,$(DESIGN_FILES) design.json scripts/eco_design.py $(wildcard $(ECO)/rtl.patch),$(ECO_BENCH_DEFINES))
 
 $(ECO_BUILD)/design.json: $(ECO_BUILD)/rtl.inputs
 	rm -rf $(ECO_BUILD)/rtl

@@ -15,12 +15,13 @@ def main():
         if not copy.is_file():
             sys.exit(f"eco_design: no copy {copy}")
     design["files"] = [f"{build}/{path}" for path in design["files"]]
-    defines = dict(design["bench"].get("defines") or {})
+    defines = list(design["bench"].get("defines") or [])
     for setting in sys.argv[3:]:
         name, separator, value = setting.partition("=")
         if not separator or not name:
             sys.exit(f"eco_design: '{setting}' is not NAME=VALUE")
-        defines[name] = value
+        defines = [define for define in defines if define.partition("=")[0] != name]
+        defines.append(setting)
     if defines:
         design["bench"]["defines"] = defines
     print(json.dumps(design, indent=2))
