@@ -10,7 +10,10 @@ came up while the ring's handshakes were detailed. Row 16 records a
 change of the power grid and its bump model, made after the first drop
 analysis of a placed design. Rows 17 to 19 came from a reading of that
 grid and bump model against the requirements, the plan and the grid
-script.
+script. Rows 20 to 27 came from a reading of the spare-cell and metal-only
+ECO plan of release 1.1 and the drill's change list against the netlists
+of run S5 and the first layout build of 1.1 with spares (placement to
+global route, not yet recorded in ``runs/``).
 
 Testbench runs are named by their ``+test`` argument. All runs named
 below pass in the sign-off testbench check, with 12 operands per cycle in
@@ -251,3 +254,114 @@ check marked "not run yet" has not produced a result.
        the landing window and the drop of the release run.
      - doc/integration.rst, Power, with the drop of S5 that release run
        1.0 repeated
+   * - 20
+     - The drill's list changes only the D pins of the limit registers,
+       but the reply to a ring access has its own copy of the next limit.
+       In the S5 netlist the D cones of ``ring_out_data[0]`` and ``[1]``
+       (68 and 60 gates) read ``depth_limit`` and ``ring_in_data``, and the
+       limit registers' D nets feed nothing else. A DEPTH write of 5 then
+       stores 4 but its acknowledge carries 5, and a write of 6 or 9
+       carries 6.
+     - serious
+     - Two more gates: ``ring_out_data[1]/D`` is ANDed with
+       ``node1_keep`` and ``ring_out_data[0]/D`` with ``node0_keep``. That
+       makes 10 spares and three AND2x2 in the ring's corner, where the two
+       nearest islands hold one each, so the third comes from about 20 um
+       away (ring clock, 10 ns).
+     - equivalence of the ECO netlist with the drilled RTL (passed on the
+       first build with spares) and sign-off equiv of ``prf-drill``
+       (``runs/d01-d02-drill.rst``). The drill's testbench run checks
+       the reply and read-back of DEPTH writes.
+   * - 21
+     - ``signoff/prf-drill.toml`` gives ``[frozen] start`` as
+       ``build/pnr/final.odb``. The router writes that database at schema
+       0.139, and OpenROAD, which sign-off uses to read the start, stops
+       on it (it reads up to 0.129, tried on the S5 database). The frozen
+       check cannot run, so the ECO cannot pass sign-off.
+     - serious
+     - Give the start as ``build/pnr/final.def``, as the other sign-off
+       inputs are given.
+     - ``frozen`` of ``prf-drill``, 4 of 4 items passed with the DEF as
+       start (``runs/d01-d02-drill.rst``)
+   * - 22
+     - The drill's sign-off runs the product testbench on the drill's
+       RTL. ``tb/prf_tb.sv`` fixes ``QUEUE_DEPTH`` at 6 for the reset value
+       and the clamp, and its check after a ring reset expects 6 where the
+       drill reads 4. ``eco/drill/eco.mk`` sets ``PRF_DEPTH_LIMIT_MAX=4``,
+       which no line of the testbench reads.
+     - moderate
+     - The testbench takes ``PRF_DEPTH_LIMIT_MAX`` (default 6) for the
+       reset value and the clamp, and the drill's design description
+       sets it to 4.
+     - sign-off bench of ``prf-drill`` (``runs/d01-d02-drill.rst``). The
+       drilled RTL fails 10 of the 12 runs with the default range.
+   * - 23
+     - Only synthesis names are stable. The buffer of ``ring_in_data[2]``
+       is ``input12270`` in S5 and ``input12449`` in the 1.1 build, and
+       repair removed the synthesis buffer ``_058783_`` that drives the
+       core reset in both. Repair also rebuilds cones and swaps like pins
+       (856 cones at the clock tree stage of the 1.1 build), so
+       ``_053566_/A`` carries ``ring_in_data[2]`` only while no swap puts
+       ``_015726_`` there.
+     - minor
+     - The stage stops on a name that the base lacks (it does). Each
+       source is named at a gate that survived, and the ECO's
+       equivalence is the judge of the function, since a swapped pin
+       gives a wrong but legal list.
+     - equivalence of the ECO netlist with the drilled RTL (passed)
+   * - 24
+     - ``core1_next`` takes the core reset at ``_058780_/Y``, the root of
+       its tree (five loads in S5), and step 3 reroutes every changed net
+       whole. The root then gets a new branch to
+       ``cfg_depth_limit[1]``, while paths from the core reset have only
+       0.204 ns of setup slack at SS in S5
+       (``g_bank[4].u_queue.seen[5]``).
+     - minor
+     - Take the reset from the leaf next to the register, the net on
+       ``_070513_/C`` (its own reset input), so that only a local net is
+       rerouted. The drilled endpoints themselves have room:
+       ``cfg_depth_limit[1]/D`` has 1.048 ns of setup at SS and 73 ps of
+       hold at FF in S5.
+     - the ECO stage's timing at SS and FF, then sign-off slack of
+       ``prf-drill`` (``runs/d01-d02-drill.rst``). The list takes the
+       resets at ``_070513_/C`` and ``_068042_/B``.
+   * - 25
+     - The spare checks run on the placed design only. In the 1.1 build
+       55 spares had moved after the clock tree stage and 101 after global
+       routing (up to 0.92 um), the 184 spare flops and clock gates are not
+       ``dont_touch``, and nothing counts the spares of the routed base.
+       The test for SLVT matches ``_SL`` only, so a spare swapped to LVT
+       passes, though every spare must be RVT.
+     - minor
+     - The SPARE CELLS sections also run on ``final.def``, compare each
+       island's masters with ``SPARE_CELLS`` and fail on any spare that is
+       not RVT.
+     - ``make check-floorplan-final`` in ``make signoff``, and the own
+       case ``spare_flavour`` (one spare inverter swapped to LVT), which
+       fails as it must
+   * - 26
+     - "Every layer below M1" is not a range of layer numbers. In the
+       kit's map SDT (88), SLVT (97), LVT (98), BOUNDARY (100) and SRAMVT
+       (110) are numbered above M1 (19), so a comparison of layers 1 to 18
+       passes a base cell swapped from RVT to LVT, which keeps its outline
+       and changes only layer 98.
+     - minor
+     - The base-layer check names every front-end layer, and compares
+       each instance's master as planned. Sign-off's frozen
+       ``base_layers`` compares the same cells, so the own check must not
+       grow into a copy of it.
+     - ``check-base-layers`` (``scripts/check_base_layers.py``) takes its
+       layers from the kit's ``asap7.lyp`` and counts every layer that is
+       not a metal or via as base, the Vt layers included. It compares
+       each instance's master from the DEFs. It fails on a cell moved by
+       one site and on an added cell (``make check-base-layers-fails``).
+       No case with a base cell swapped to LVT was written.
+   * - 27
+     - The kit's spare flops (``SDFHx1``, ``DFFASRHQNx1``) have only a
+       QN output. A register added from a spare therefore needs a spare
+       inverter at its output, and one with a synchronous reset also needs
+       a gate at D. The plan counts neither.
+     - minor
+     - The specification counts an inverter, and for a reset a gate, with
+       each spare flop that an ECO uses (Spare cells, Ties and clocks).
+     - a review of each change list against the spares left (no check)
