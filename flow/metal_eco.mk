@@ -64,7 +64,7 @@ eco-checks: $(ECO_PNR)/final.gds eco-synth $(PNR_DIR)/final.gds
 
 # VIEWS
 eco-views: $(ECO_PNR)/final.gds
-	$(MAKE) views BUILD=$(ECO_BUILD)
+	$(MAKE) views BUILD=$(ECO_BUILD) TECH_DIR=$(TECH_DIR)
 
 # SIGN-OFF OF THE ECO
 signoff-eco: metal-eco
