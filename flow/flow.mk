@@ -229,3 +229,4 @@ check-own: $(TECH_FILES) $(PLACED_DEF)
 include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/pictures.mk
 include $(FLOW_DIR)/activity.mk
+include $(FLOW_DIR)/shift_power.mk
