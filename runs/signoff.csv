@@ -4,17 +4,17 @@ prf,bench_cycles,1509
 prf,bench_operands_per_cycle,12
 prf,bench_workload_end_ns,1874.38
 prf,bench_workload_start_ns,374.375
-prf,cell_area_um2,9232.1
+prf,cell_area_um2,9457.21
 prf,core_area_um2,23803.6
 prf,die_area_um2,24493.5
 prf,die_aspect,1.59477
 prf,excepted_endpoints,2068
 prf,exceptions,20
-prf,hold_slack_ns,0.009565
+prf,hold_slack_ns,0.014863
 prf,max_delays_ns,1.25
 prf,period_ns,1.25
-prf,power_mw,148.826
-prf,setup_slack_ns,0.044413
+prf,power_mw,149.105
+prf,setup_slack_ns,0.031954
 prf,synth_cells,47764
 prf,timed_endpoints,41698
-prf,wire_length_um,910584
+prf,wire_length_um,908509
