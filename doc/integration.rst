@@ -82,25 +82,35 @@ signal             rate       use
 =================  =========  ================================================
 
 Each clock has its own tree inside the block. We read its insertion delay
-from the views built from the S5 layout: the mean arrival at the
-registers, which the port budgets count from, and the Liberty model's
-clock tree arcs at a sharp input edge, with the block's 5% derates. The
-hand-off step finds the mean at SS and FF only.
+from the views built from the layout of run S7. The mean arrival at the
+registers is the figure that the port budgets count from. It is timed with
+the ``func`` constraints, whose driving cell (``BUFx2_ASAP7_75t_L``) stands
+in front of the clock port too, and it includes the 5% derates. The
+Liberty model's clock tree arcs are nominal latencies, the least and the
+greatest over every clock pin of the clock, macros included, from a sharp
+edge at the pin. The hand-off step finds the mean at SS and FF, and
+sign-off gives it at TT. All figures are rising edges.
 
 ============  ======  ============  ==============  ==============
 clock         corner  mean arrival  model, least    model, most
 ============  ======  ============  ==============  ==============
-``clk``       SS      258.4 ps      224.2 ps        312.1 ps
-``clk``       TT      \-            168.9 ps        235.2 ps
-``clk``       FF      161.3 ps      136.6 ps        193.0 ps
-``ring_clk``  SS      99.0 ps       69.6 ps         79.2 ps
-``ring_clk``  TT      \-            52.4 ps         61.5 ps
-``ring_clk``  FF      57.3 ps       43.0 ps         51.2 ps
+``clk``       SS      260.2 ps      228.6 ps        296.5 ps
+``clk``       TT      197.7 ps      170.8 ps        224.4 ps
+``clk``       FF      162.6 ps      136.9 ps        183.6 ps
+``ring_clk``  SS      85.6 ps       63.5 ps         77.2 ps
+``ring_clk``  TT      63.8 ps       48.5 ps         58.5 ps
+``ring_clk``  FF      51.3 ps       39.5 ps         47.8 ps
 ============  ======  ============  ==============  ==============
 
-For ``ring_clk`` the mean arrival lies above the model's latest arc. The
-mean is the one that sign-off's port budgets use, and we have not found
-which registers the model's arcs leave out.
+The mean of ``ring_clk`` lies above the model's latest arc because it is
+taken behind the driving cell, which adds its own delay and a slower edge
+into the root buffer (about 13 ps at SS on ``ring_clk``, whose pin carries
+more load than ``clk``'s). Behind the same driver the model's arcs are
+76.6 to 92.8 ps at SS, and the mean lies inside them, as it does at every
+corner and for both clocks. The read-back compares the arcs with the block
+both ways (Liberty read-back below). A chip tree that drives the clock pins
+more sharply than the hand-off driver sees the earlier arrivals of the
+model.
 
 The budgets assume that the neighbouring units' registers see the same
 clock edge as the block's registers at their mean. The chip's tree must
@@ -178,29 +188,28 @@ grid). The LEF's supply pins are these straps, clipped to the windows.
 =====  =====  ======  ============================  ==========  =========
 x um   y um   rail    window (x, y in um)           current mA  drop mV
 =====  =====  ======  ============================  ==========  =========
-20     20     VDD     8 to 32, 8 to 32              20.9        9.9
-60     20     VSS     48 to 72, 8 to 32             22.2        9.4
-100    20     VDD     88 to 112, 8 to 32            21.5        10.3
-140    20     VSS     128 to 152, 8 to 32           22.5        9.5
-180    20     VDD     168 to 192, 8 to 32           20.4        9.7
-20     60     VSS     8 to 32, 48 to 72             40.3        8.4
+20     20     VDD     8 to 32, 8 to 32              21.0        9.9
+60     20     VSS     48 to 72, 8 to 32             22.3        9.4
+100    20     VDD     88 to 112, 8 to 32            21.6        10.3
+140    20     VSS     128 to 152, 8 to 32           22.7        9.5
+180    20     VDD     168 to 192, 8 to 32           20.6        9.8
+20     60     VSS     8 to 32, 48 to 72             40.4        8.4
 60     60     VDD     48 to 72, 48 to 72            41.9        10.6
-100    60     VSS     88 to 112, 48 to 72           43.8        8.8
-140    60     VDD     128 to 152, 48 to 72          43.6        11.2
-180    60     VSS     168 to 192, 48 to 72          38.1        9.4
+100    60     VSS     88 to 112, 48 to 72           43.7        8.7
+140    60     VDD     128 to 152, 48 to 72          43.7        11.6
+180    60     VSS     168 to 192, 48 to 72          38.2        9.5
 20     100    VDD     8 to 32, 88 to 112            21.0        9.2
-60     100    VSS     48 to 72, 88 to 112           21.9        7.5
-100    100    VDD     88 to 112, 88 to 112          22.6        9.3
-140    100    VSS     128 to 152, 88 to 112         23.8        8.8
-180    100    VDD     168 to 192, 88 to 112         20.8        9.0
+60     100    VSS     48 to 72, 88 to 112           22.0        7.4
+100    100    VDD     88 to 112, 88 to 112          22.4        9.3
+140    100    VSS     128 to 152, 88 to 112         23.7        8.5
+180    100    VDD     168 to 192, 88 to 112         20.8        9.1
 =====  =====  ======  ============================  ==========  =========
 
 The current and drop of each site come from the sign-off drop analysis of
-run S5 at 148.8 mW (``doc/ir_report.rst``), whose figures the release run
-1.0 repeated (``runs/release-1.0.rst``): the current is what leaves the
+run S7 at 149.1 mW (``doc/ir_report.rst``): the current is what leaves the
 window's M7, and the drop is the worst of the rail's cell and macro pins
 that lie nearer to the site than to any other site of the rail. The worst
-drop is 11.2 mV (1.60%) on VDD and 9.5 mV (1.36%) on VSS, against 21 mV.
+drop is 11.6 mV (1.65%) on VDD and 9.5 mV (1.36%) on VSS, against 21 mV.
 Both rest on the macro's typical-only view and are estimates. The sites of
 the middle row carry about twice the current of the outer rows.
 
@@ -214,9 +223,11 @@ over the block.
 =========  =======================  ===========================================
 mode       power                    source
 =========  =======================  ===========================================
-``func``   148.8 mW                 sign-off of S5 at TT, workload activity,
+``func``   149.1 mW                 sign-off of S7 at TT, workload activity,
                                     3 mW added per macro
-``shift``  not measured
+``shift``  68.8 mW                  sign-off on the shift workload at TT,
+                                    alternating pattern, 3 mW per macro
+                                    (``doc/ir_shift.rst``)
 =========  =======================  ===========================================
 
 The block is specified for a static drop of at most 3% per rail (21 mV at
@@ -287,7 +298,9 @@ block's registers on the final layout, after the clock tree: added for
 inputs, subtracted for outputs. The ``-max`` delays use the arrival at SS
 and the ``-min`` delays the arrival at FF (table above), because setup is
 signed off at SS and FF has the least latency. For example, the request
-ports get ``-max`` 680 + 258.4 = 938.4 ps and ``-min`` 0 + 161.3 ps. The
+ports get ``-max`` 680 + 260.2 = 940.2 ps and ``-min`` 0 + 162.6 ps on the
+layout of S7. The mean counts from the input of the driving cell that the
+``func`` constraints put on the clock port, not from the pin. The
 rest of each mode's file, exceptions and their reasons included, is
 copied unchanged, and ``set_propagated_clock`` is added.
 
@@ -316,24 +329,29 @@ The tolerance is a quarter of the hold uncertainty. The differences come
 from the model's output tables, which are interpolated between 2.88 and
 5.76 fF around the 4 fF load and leave up to 1 ps at SS.
 
-======  ======  ============================  ============================
-corner  checks  worst setup difference        worst hold difference
-======  ======  ============================  ============================
-SS      2,844   0.93 ps (``scan_out[10]``)    0.25 ps (``scan_out[11]``)
-TT      2,844   0.40 ps (``hold[3]``)         0.25 ps (``hold[0]``)
-FF      2,844   0.49 ps (``hold[5]``)         0.19 ps (``hold[0]``)
-======  ======  ============================  ============================
+The check also compares the model's clock tree arcs, rise and fall, least
+and greatest, with the block's own latencies, once from a sharp edge and
+once behind the hand-off driver (16 comparisons a corner, same tolerance).
 
-The check also builds a copy of the SS model in which the setup arc of
+======  ======  ==========================  ==========================  ====================
+corner  checks  worst setup difference      worst hold difference       worst clock tree
+======  ======  ==========================  ==========================  ====================
+SS      2,844   0.88 ps (``scan_out[4]``)   0.25 ps (``scan_out[11]``)  0.26 ps
+TT      2,844   0.50 ps (``hold[2]``)       0.18 ps (``scan_out[11]``)  0.25 ps
+FF      2,844   0.48 ps (``hold[5]``)       0.16 ps (``hold[0]``)       0.29 ps
+======  ======  ==========================  ==========================  ====================
+
+These are the figures of the S7 build. The check builds two bad copies of
+the SS model and passes only if both fail: one in which the setup arc of
 ``req_tag[40]`` is 5 ps slower (``tests/cases/views/slow_arc.tcl``), and
-passes only if that copy fails:
+one in which the clock tree arcs of ``ring_clk`` are 5 ps early
+(``tests/cases/liberty/early_clock_tree.tcl``):
 
 ::
 
-    MISS req_tag[40] setup: block 180.95 ps, model 175.95 ps
-    FAIL liberty SS: 1 misses, 2844 checks on 1422 ports, worst setup difference
-         5.00 ps (req_tag[40]), worst hold difference 0.25 ps (scan_out[11]),
-         tolerance 2.0 ps
+    MISS req_tag[40] setup: block 223.43 ps, model 218.43 ps
+    MISS ring_clk clock tree sharp rise least: block 63.47 ps, model 58.47 ps
+    MISS ring_clk clock tree driven rise least: block 76.59 ps, model 71.79 ps
 
 Building the views twice from one database gave a byte-identical LEF and
 byte-identical Liberty models, netlists and SDC files.
@@ -360,13 +378,43 @@ still names a removed layer. Because the remaining layers and rules are the
 kit's own, the kit's DRC and LVS decks apply unchanged.
 
 
+Spare cells and metal-only ECO
+==============================
+
+The base layers carry spare cells, so that a fix after tape-out needs
+new metal masks only. They stand in islands of 22 RVT spares and two tie
+cells, one island per 24 um square of the core that holds registers.
+Every register of the block lies within 30 um of a spare of each kind.
+The specification lists the island's cells and how a spare flop is
+clocked when it is used. The islands are black in
+``doc/placement_by_unit.png``.
+
+Spares are ordinary instances named ``spare_<column>_<row>_<kind>_<n>``
+(ties ``spare_<column>_<row>_tie_low`` and ``_tie_high``) in the netlist,
+the DEF and the GDS. Their inputs are tied and their outputs are open, so
+they draw only leakage and appear in no timing path. They are off the
+scan chains.
+
+A change is made in the block's repository by ``make metal-eco
+ECO=eco/NAME`` on the routed database of the release. Its folder holds a
+change list and the RTL change that the list carries out. The stage
+rewires free spares, routes the touched nets again, and writes the GDS,
+the netlist and the views, and ``make signoff-eco ECO=eco/NAME`` signs
+the result off under its own name with a ``[frozen]`` table on the base.
+Its own checks compare the base layers and every instance with the
+release's, prove the new netlist equal to the changed RTL, and count the
+spares used and left. The chip sees new views only where the change
+touches a port path; the LEF does not change.
+
 Not checked
 ===========
 
-* The views were built from the layout of run S5, which ended
+* The views were built from the layout of run S7, which ended
   ``SIGNOFF PASS``; ``rebuilt`` proved the committed LEF and Liberty equal
   to the ones rebuilt from it.
-* The ``shift`` mode's power was not measured.
+* The ``shift`` mode's power and drop were measured with the macros at
+  the functional allowance of 3 mW each. Capture cycles, at-speed test
+  and dynamic drop were not analysed.
 * The macro's timing and power come from a typical-only view, so the
   block's internal margins, its power and its drop figures are estimates.
   No port path passes through a macro.
@@ -374,11 +422,10 @@ Not checked
   is not compared with any model, since only ``func`` has models.
 * The model's setup arcs of ``rst_n`` and ``ring_rst_n`` come from their
   maximum-delay bound and are not compared with the block.
-* The model's clock tree arcs of ``ring_clk`` lie 20 ps below the mean
-  arrival at SS (see Clocks). The port arcs, which the read-back compares,
-  are not affected.
+* The clock tree arcs were compared with the block only behind the
+  hand-off driver and from a sharp edge. Other input slews at the clock
+  pins were not tried.
 * The share of the 3% drop between the chip's grid and the block's is not
   agreed yet. The block alone uses all of it today.
-* The testbench checks that ``hold`` stays high through a core reset and
-  that a request in the first cycle after ``hold`` falls is accepted, but
-  not the edge at which ``hold`` falls (E53).
+* A spare flop in use is not on a scan chain, so the logic that an ECO
+  adds behind it is not tested by scan.

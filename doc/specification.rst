@@ -666,6 +666,7 @@ windows, dense M6 rows at bump rows    142.3 mW  2.24% (15.7 mV)  1.83% (12.8 mV
 windows, no dense rows                 142.1 mW  2.70%            1.97%
 windows, no dense rows, edge bundles   142.1 mW  2.26%            1.97%
 (sign-off, routed S5)                  148.8 mW  1.60% (11.2 mV)  1.36% (9.5 mV)
+(sign-off, routed S7, spare cells)     149.1 mW  1.65% (11.6 mV)  1.36% (9.5 mV)
 =====================================  ========  ===============  ===============
 
 On the routed layout of S2 the flow's figure lies within 0.13% of
@@ -675,7 +676,8 @@ west and east ends of the VSS windows at y = 60 um, where the VDD straps
 are cut and no midway bundle lies further out. The edge bundles bring VDD
 back to 2.26%, 0.44% under the 2.7% that the budget keeps as the flow's
 bar. Sign-off read 1.60% and 1.36% on the routed layout of S5, which the
-release run repeated (``runs/s05-landing-windows-signoff.rst``). The gap to
+release run repeated (``runs/s05-landing-windows-signoff.rst``), and 1.65%
+and 1.36% on S7, the first layout with spare cells. The gap to
 the flow's figure is larger than on the S2 grid; the flow's analysis runs
 on the placed design without the clock tree and with other activity, and
 its cause was not separated further.
@@ -689,7 +691,8 @@ The longest chain holds at most 1.1 times the flops of the shortest. A
 chain that passes from one clock to the other has a lockup latch, and no
 chain ends on the first stage of a synchronizer. The placed design has
 9,309 scan flops in chains of 775 or 776, with lockup latches in chains 9
-and 10, which start with ring flops.
+and 10, which start with ring flops. The spare flops are added after the
+chains are stitched and stay off them.
 
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` held at 1. The scan outputs are tied low in the RTL and
@@ -762,9 +765,12 @@ serves them too, and ``DFFASRHQNx1`` is the cell of the reset
 synchronizers. Every spare is RVT, so the SLVT share is not moved.
 
 Every register of the block lies within 30 um of a spare of each kind.
-The floorplan check holds the placed design to this distance, to the
-ties and to the open outputs. The island count and area depend on the
-placement and are given with the run that made them in ``README.rst``.
+The floorplan check holds the placed and the routed design to this
+distance, to the ties, to the open outputs and to the RVT flavour. The
+island count follows the placement. In S7 there are 46 islands with 1,012
+spares and 92 ties (134.8 um2, 1.62% of the 8,310 um2 of placed
+standard cells), every register lies within 24.4 um of each kind, and the
+placed utilization is 51.21% with the spares and 50.65% without.
 
 Ties and clocks
 ---------------
