@@ -27,4 +27,10 @@ R7     detailed route          -6.1      -16      not read  8,011     0      not
 R10    ECO                     +43.0     0        +10.1     11,337    0      13,130           r06-r10-landing-windows.rst
 S5     sign-off, clean build   +44.4     0        +9.6      11,337    0      12,977           s05-landing-windows-signoff.rst
 1.0    release run on S5       +44.4     0        +9.6      -         0      12,977           release-1.0.rst
+S6     sign-off, clean build   not read  -        -         10,033    0      not counted      s06-s07-spare-cells-signoff.rst
+S7     sign-off, clean build   +32.0     0        +14.9     10,033    0      13,202           s06-s07-spare-cells-signoff.rst
+D1     drill, metal-only ECO   +31.4     0        +14.9     -         0      13,202           d01-d02-drill.rst
+D2     drill, sign-off         +32.0     0        +14.9     -         0      13,202           d01-d02-drill.rst
+SH1    shift power, sign-off   -         -        -         -         -      not counted      sh1-shift-power.rst
+1.1    release run on S7       +32.0     0        +14.9     -         0      13,202           release-1.1.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
