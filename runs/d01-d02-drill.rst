@@ -65,6 +65,12 @@ and 17 base layers with 15,373,633 shapes and found them equal. The metal
 layers that changed are M1 to M6 and the vias V1 to V5, by a few hundred
 shapes each (M2: 249 removed, 322 added). V6 and M7 did not change.
 
+On the same base, ``make check-base-layers-fails`` passed the base against
+itself and against a copy with one M2 wire moved, and failed a copy with one
+cell moved by a site (1 instance changed, 14 of 17 base layers differ), one
+with an inverter added over a filler, and a layout with no top cell, so the
+check is seen to fail on the changes it must catch (11 min on one core).
+
 The equivalence job proved the drill's final netlist equal to the drilled
 RTL (``make equivalence-final``), and ``spares.txt`` counts 1,002 spares
 left: 43 AND2, 90 INV, 89 NAND2, 90 NOR2 and every other kind whole.
