@@ -80,8 +80,11 @@ register clock slew at TT         32.8 ps                        36.7 ps
 clock skew (sign-off)             59.1 ps                        44.2 ps
 SLVT share, final DEF             18.8% of 67,401                17.8% of 69,476
 power, func workload at TT        148.8 mW                       149.1 mW
-power, shift (alternating)        not measured at release        see ``doc/ir_shift.rst``
+power, shift (alternating)        not measured at release        68.8 mW (run SH1)
+                                  (68.8 mW on S5 later)
 drop, func, VDD and VSS           1.60%, 1.36%                   1.65%, 1.36%
+drop, shift, VDD and VSS          not measured at release        0.73%, 0.65% (run SH1)
+                                  (0.73%, 0.65% on S5 later)
 router markers                    0                              0
 whole run                         1 h 31 min (JOBS=10)           1 h 27 min (JOBS=8)
 ================================  =============================  =============================
