@@ -2496,6 +2496,34 @@ module prf_tb;
         case_fail($sformatf("port %0d: read %0d behind a full request FIFO never came back", port, i));
   endtask
 
+  // Four reads fill bank x, and port p then reads x and three other banks on successive edges.
+  // Its read of x loses one arbitration, and its next read must still be queued at once, so
+  // the FIFO of p never holds two requests and hold stays low.
+  task automatic case_first_wait(int bank, int port, int delay);
+    int ports[$];
+    int first;
+
+    drain();
+    step(delay);
+    for (int other = 0; other < READ_PORTS; other++)
+      if (other != port)
+        ports.push_back(other);
+    ports.shuffle();
+    first = core_edge + 1;
+    for (int i = 0; i < 4; i++)
+      read_tag(ports[i], (bank << 6) | i);
+    step();
+    for (int i = 0; i < 4; i++) begin
+      read_tag(port, (((bank + i) % BANKS) << 6) | (4 + i));
+      step();
+      void'(sent_id(port, first + 1 + i));
+    end
+    step(12);
+    for (int offset = 1; offset < 12; offset++)
+      if (hold_log[(first + offset) % 256][port] !== 1'b0)
+        case_fail($sformatf("port %0d: hold high at edge %0d with at most two reads pending", port, offset));
+  endtask
+
   // Port q reads T, and port p reads T one edge later, when q's entry is granted.
   // With join set p also has a read of another bank granted in that cycle, and T is
   // written at p's edge, so that p must get an entry of its own and the new value.
@@ -2685,6 +2713,9 @@ module prf_tb;
     case_start("interface-hold");
     for (int port = 0; port < (FULL_LIMIT ? READ_PORTS : 0); port++)
       case_hold(port % BANKS, port);
+    case_start("sched-first-wait");
+    for (int trial = 0; trial < 2 * READ_PORTS; trial++)
+      case_first_wait(trial % BANKS, trial % READ_PORTS, trial / READ_PORTS);
 
     set_settings(1'b1, 1'b0, DEPTH_LIMIT_MAX);
     case_start("sched-join-granted-drop");
