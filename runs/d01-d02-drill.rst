@@ -129,13 +129,23 @@ by the stage's 217 um on the touched nets.
 What failed or went unchecked
 -----------------------------
 
-* The drill's mutant run is at the bars (26 of 30, 14 of 20 in control
-  logic), where the product's catches all 30 and 20. The five control
-  survivors are in the bank queue's age logic (``prf_bank_queue.sv``
-  lines 61, 63 and 76). With a limit of 4 the testbench skips the trials
-  that assume a limit of 6, the interface-hold case among them, and those
-  are the trials that catch them in the product. No better test for the
-  variant was written.
+* The drill's mutant run was at the bars (26 of 30, 14 of 20 in control
+  logic), where the product's catches all 30 and 20. Nine of the ten
+  survivors cannot be seen with a limit of 4. A bank accepts reads only
+  up to the limit, new entries take the lowest free slots, so slots 4
+  and 5 are never filled, and each of the nine changes logic that only
+  slot 4 or 5 reaches (the writes of slot 4, rank 5 of the free slots,
+  the conflict count and grants of slots 4 and 5, and the age and block
+  terms that pair a slot with 4 or 5). A probe over all twelve runs of
+  the drill's testbench counted no cycle with slot 4 or 5 valid, against
+  80,197 bank-cycles in the product's. The tenth, ``u_sched.pending_two``
+  stuck at 1 (a port could queue its next read only while the pending one
+  is granted), can be seen: after D2 the testbench gained the trial
+  ``sched-first-wait`` (in ``model_cases``), in which a port's read loses
+  one arbitration and its next read must still be queued at once. With
+  it the drill's mutant run catches 27 of 30 and 14 of 20, and the
+  product's still catches every mutant drawn and all twelve faults. D2
+  itself ran before that trial.
 * ``lock`` compared the locked limits because the checkout has them
   beside it. ``rebuilt`` and ``faults`` have no entry for the drill, and
   the views written by the stage are not compared with anything.
