@@ -1,4 +1,4 @@
-lassign $argv out_dir threads flavours sdc_file
+lassign $argv out_dir threads flavours sdc_files
 set rtl_files [lrange $argv 4 end]
 if {![llength $rtl_files]} { error "no RTL files given" }
 file mkdir $out_dir
@@ -44,7 +44,9 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top prf {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+foreach sdc_file $sdc_files {
+    read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # BUILD
 file delete -force $out_dir/stages

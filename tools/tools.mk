@@ -7,7 +7,10 @@ EQCHECK := eqcheck
 # SYNTHESIS SETTINGS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/prf.v
-SYNTH_SDC := constraints/prf_func.sdc
+# Synthesis keeps the 800 MHz clocks, so that the netlist keeps the area of the frozen outline;
+# the layout's repair closes the faster grade (the specification's section on speed grades).
+SYNTH_GRADE ?= 800
+SYNTH_SDC := constraints/prf_clocks_$(SYNTH_GRADE).sdc constraints/prf_func.sdc
 SYNTH_FLAVOURS ?= RVT LVT
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 8-11
@@ -31,7 +34,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) design.json $(DESIGN_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	taskset -c $(SYNTH_CPUS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" \
-		$(SYNTH_SDC) $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+		"$(SYNTH_SDC)" $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/flavours.txt
 
@@ -86,4 +89,40 @@ define run_eqcheck
 	tail -5 run.log; \
 	if [ $$status -ne $(6) ]; then echo "equivalence job $(1) FAILED (exit $$status, expected $(6))"; exit 1; fi; \
 	echo "equivalence job $(1) passed (exit $$status as expected)"
+endef
+
+# RELEASE EQUIVALENCE
+# The synthesized netlist against the RTL of the release that it must stay cycle-exact with,
+# taken from git with its modules renamed. Registers are matched by their instance names, which
+# the restructuring keeps, so a pass proves every register and port equal cycle by cycle.
+RELEASE_COMMIT ?= e2c2076
+RELEASE_EQ_DIR := $(EQ_DIR)/release
+
+.PHONY: equivalence-release equivalence-release-fails
+
+equivalence-release: $(SYNTH_NETLIST)
+	$(call run_release_eqcheck,release,$(SYNTH_NETLIST),0)
+
+# The same job on a netlist with one inverter turned into a buffer must find the difference.
+equivalence-release-fails: $(SYNTH_NETLIST)
+	@mkdir -p $(EQ_DIR)
+	sed -f tests/cases/eqcheck_inverter_as_buffer.sed $(SYNTH_NETLIST) > $(EQ_DIR)/release_faulty.v
+	@cmp -s $(SYNTH_NETLIST) $(EQ_DIR)/release_faulty.v && { echo "the fault changed nothing"; exit 1; } || true
+	$(call run_release_eqcheck,release_fault,$(EQ_DIR)/release_faulty.v,1)
+
+# run_release_eqcheck JOB, NETLIST, EXPECTED EXIT STATUS
+define run_release_eqcheck
+	@set -e; rm -rf $(EQ_DIR)/$(1); mkdir -p $(EQ_DIR)/$(1)/in; job=$$(realpath $(EQ_DIR)/$(1)); \
+	python3 scripts/release_rtl.py --commit $(RELEASE_COMMIT) --out $$job/rtl > $$job/release.log; \
+	$(SYNTH) ref --top rel11_prf $(addprefix --lib ,$(EQ_LIBRARIES)) -o $$job/in/ref.v --findings $$job/in/ref.findings \
+		$$(cat $$job/rtl/files.f) > $$job/ref.log 2>&1 || { tail -20 $$job/ref.log; exit 1; }; \
+	cp $(2) $$job/in/net.v; \
+	cp -r $$(realpath $(SYNTH_DIR))/stages $$job/in/stages; \
+	python3 tools/eqcheck_job.py tools/eqcheck.yaml $$job/in/ref.findings "$(EQ_LIBRARIES)" $(EQ_BUDGET_S) \
+		$(SYNTH_THREADS) synthesis | sed "s/^verilog_design1_top: 'prf'/verilog_design1_top: 'rel11_prf'/" > $$job/job.yaml; \
+	grep -q "^verilog_design1_top: 'rel11_prf'" $$job/job.yaml || { echo "the job does not name the release top"; exit 1; }; \
+	cd $$job; status=0; taskset -c $(SYNTH_CPUS) $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	tail -3 run.log; \
+	if [ $$status -ne $(3) ]; then echo "release equivalence job $(1) FAILED (exit $$status, expected $(3))"; exit 1; fi; \
+	echo "release equivalence job $(1) passed (exit $$status as expected) against $(RELEASE_COMMIT)"
 endef
