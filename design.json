@@ -74,6 +74,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/prf_clocks_800.sdc",
       "constraints/prf_func.sdc"
     ]
   },

@@ -1,6 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The clocks come from the speed grade's own file (prf_clocks_800.sdc or prf_clocks_937.sdc),
+# read first. Every core-side budget and bound below is derived from the core clock's period,
+# so both grades share this file.
+set core_period [get_property [get_clocks clk] period]
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -28,20 +30,27 @@ set_timing_derate -late -cell_delay 1.10 $register_file_macros
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
+# The neighbours run on the same clock, so their budgets are fixed shares of its period:
+# 680, 625, 560 and 500 ps at 1.25 ns, 579.9, 533.0, 477.6 and 426.4 ps at 1.066 ns.
+set request_budget [expr {$core_period * 544 / 1000.0}]
+set writeback_budget [expr {$core_period * 500 / 1000.0}]
+set operand_budget [expr {$core_period * 448 / 1000.0}]
+set hold_budget [expr {$core_period * 400 / 1000.0}]
+
 set request_ports [get_ports {req_valid* req_tag*}]
-set_input_delay {*}$core_clock -max 680 $request_ports
+set_input_delay {*}$core_clock -max $request_budget $request_ports
 set_input_delay {*}$core_clock -min 0 $request_ports
 
 set writeback_ports [get_ports {wb_valid* wb_tag* wb_data*}]
-set_input_delay {*}$core_clock -max 625 $writeback_ports
+set_input_delay {*}$core_clock -max $writeback_budget $writeback_ports
 set_input_delay {*}$core_clock -min 0 $writeback_ports
 
 set operand_ports [get_ports {opnd_valid* opnd_tag* opnd_data*}]
-set_output_delay {*}$core_clock -max 560 $operand_ports
+set_output_delay {*}$core_clock -max $operand_budget $operand_ports
 set_output_delay {*}$core_clock -min 0 $operand_ports
 
 set hold_ports [get_ports hold*]
-set_output_delay {*}$core_clock -max 500 $hold_ports
+set_output_delay {*}$core_clock -max $hold_budget $hold_ports
 set_output_delay {*}$core_clock -min 0 $hold_ports
 
 # TEST INTERFACE
@@ -51,10 +60,10 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max 0 $test_controls
 set_input_delay {*}$core_clock -min 0 $test_controls
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_clock -max 625 $scan_inputs
+set_input_delay {*}$core_clock -max $writeback_budget $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$core_clock -max 625 $scan_outputs
+set_output_delay {*}$core_clock -max $writeback_budget $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
 
 # RING CLOCK INTERFACE
@@ -72,23 +81,35 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # Both resets are asynchronous and only reach reset synchronizers here. Bound the wire to
 # one core period and drop the hold check, because release is retimed by the synchronizer.
 set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
 # Every request and acknowledge crosses through a two-flop synchronizer. Bound the wire into
 # its first stage to one core period and drop hold, because the two clocks have no phase.
 set synchronizer_inputs [get_pins u_ring.*_sync.first_stage*/D]
-set_max_delay 1250 -ignore_clock_latency -to $synchronizer_inputs
+set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
 # The transfer registers hold still from before their request rises until the acknowledge
 # returns, so the capturing side only needs them to settle within one core period.
 set settings_transfer [get_cells u_ring.u_node.settings_xfer*]
-set_max_delay 1250 -ignore_clock_latency -from $settings_transfer -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $settings_transfer -to [get_clocks clk]
 set_false_path -hold -from $settings_transfer -to [get_clocks clk]
 
 # The counter snapshot uses the same handshake toward the ring.
 set snapshot_transfer [get_cells u_ring.u_core.snapshot_xfer*]
-set_max_delay 1250 -ignore_clock_latency -from $snapshot_transfer -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from $snapshot_transfer -to [get_clocks ring_clk]
 set_false_path -hold -from $snapshot_transfer -to [get_clocks ring_clk]
+
+# SCAN ACROSS THE CLOCKS
+# Chains 9 and 10 start in ring_clk's registers and pass to the core clock through a lockup
+# latch. These paths carry data only in shift, which runs both clocks at one rate
+# (prf_shift.sdc). Here the core clock of the 937.5 MHz grade keeps no fixed phase to ring_clk,
+# and the paths would be timed over whatever short gap their edges leave, so they are bounded to
+# one core period like the other crossings.
+set_max_delay $core_period -from [get_ports scan_in*] -to [get_clocks ring_clk]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    set_max_delay $core_period -ignore_clock_latency -through $lockup_outputs -to [get_clocks clk]
+}

@@ -1,4 +1,4 @@
-include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml"]
+include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_800.toml"]
 name = "prf-drill"
 design = "build/eco/drill/design.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml"]
+include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_800.toml"]
 design = "$shift_design"
 name = "prf-shift-$pattern"
 

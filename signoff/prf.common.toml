@@ -1,3 +1,7 @@
+# PARTS SHARED BY EVERY CONFIGURATION OF THE BLOCK
+# What depends on the core clock's period, the functional mode and the scan ports' functional
+# budgets, is in the grade's part (signoff/prf.func_800.toml or signoff/prf.func_937.toml).
+
 # REDUCED STACK
 # The technology LEF without M8, M9 and their cuts is built by flow/tech/make_tech.tcl.
 [platform]
@@ -9,10 +13,6 @@ lef = ["build/tech/asap7_tech_m7.lef",
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/prf_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -57,18 +57,8 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # SCAN PORTS
-# The tester's budgets: in func the chain ports see the core clock's input budget, in shift
-# the slow test clock's.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.625]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.625]
-
+# The tester's budgets in shift, at the slow test clock. In func the chain ports see the core
+# clock's input budget, which depends on the grade (signoff/prf.func_800.toml, prf.func_937.toml).
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]

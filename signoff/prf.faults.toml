@@ -1,3 +1,22 @@
+# FAULTS OF RELEASE 1.0
+# Each patch breaks one rule that the design review or the protocol models found, and the
+# testbench must fail with it.
+[[fault]]
+patch = "tests/cases/faults/join_granted_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/settings_not_refetched.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_short_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reply_taken_by_node.patch"
+fails = "bench"
+
 # FAULTS OF RELEASE 1.1
 # A double grant of one macro copy, one planted fault behind each model case that had none, and
 # a core quiet period that moves the first hold release and the first snapshot after a reset.

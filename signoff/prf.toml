@@ -1,4 +1,7 @@
-include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.faults.toml"]
+# The 800 MHz grade: the specification's limits, judged on the layout that the flow closes at
+# the faster grade (signoff/prf_937.toml).
+include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_800.toml",
+           "signoff/prf.faults.toml"]
 design = "design.json"
 
 # The layout folder can be pointed at a saved copy with -D layout=FOLDER.
@@ -34,22 +37,3 @@ built = "build/views/prf_TT.lib"
 [[rebuilt]]
 committed = "views/prf_FF.lib"
 built = "build/views/prf_FF.lib"
-
-# FAULTS
-# Each patch breaks one rule that the design review or the protocol models found, and the
-# testbench must fail with it.
-[[fault]]
-patch = "tests/cases/faults/join_granted_entry.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/settings_not_refetched.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/snapshot_short_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/reply_taken_by_node.patch"
-fails = "bench"

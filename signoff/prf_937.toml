@@ -1,0 +1,41 @@
+# The 937.5 MHz grade, run 1:1 with the memory's command clock. The flow closes the layout at
+# this grade, and signoff/prf.toml judges the same layout at 800 MHz.
+include = ["signoff/prf_937.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_937.toml",
+           "signoff/prf.faults.toml"]
+name = "prf_937"
+# design.json with the core clock at 1.066 ns; the bench runs at that period.
+design = "design_937.json"
+
+# The layout folder can be pointed at a saved copy with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
+[files]
+synth = "build/synth/prf.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# POWER
+# The bump feed points are in signoff/prf.bumps.toml, which flow/pdn.tcl writes: each bump
+# feeds every M7 strap of its landing window where an M6 strap of its net crosses it.
+[[rebuilt]]
+committed = "signoff/prf.bumps.toml"
+built = "build/pnr/power_sources.toml"
+
+# PUBLISHED VIEWS
+# The abstract and the timing models are committed, so each whole run rebuilds and compares them.
+[[rebuilt]]
+committed = "views/prf.lef"
+built = "build/views/prf.lef"
+
+[[rebuilt]]
+committed = "views/prf_SS.lib"
+built = "build/views/prf_SS.lib"
+
+[[rebuilt]]
+committed = "views/prf_TT.lib"
+built = "build/views/prf_TT.lib"
+
+[[rebuilt]]
+committed = "views/prf_FF.lib"
+built = "build/views/prf_FF.lib"
