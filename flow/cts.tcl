@@ -354,6 +354,11 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+
+# SLVT SHARE
+# Routing takes some slack from every path, so only cells with SLVT_CTS_MARGIN to spare go back.
+source $::env(FLOW_DIR)/vt_recover.tcl
+recover_slvt $::env(SLVT_TARGET) $::env(SLVT_CTS_MARGIN)
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -72,6 +72,12 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
 if {$round == 0} {
     puts "eco: nothing to repair"
 }
+
+# SLVT SHARE
+# LVT cells have the footprint and pins of their SLVT twins, so the swaps need no new wires.
+source $::env(FLOW_DIR)/vt_recover.tcl
+recover_slvt $::env(SLVT_TARGET) $setup_margin
+timing_summary "after SLVT recovery"
 write_db $results/eco.odb
 
 # RESULT

@@ -4,7 +4,13 @@ PNR_DIR := $(BUILD)/pnr
 TECH_DIR := $(BUILD)/tech
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NETLIST ?= $(BUILD)/synth/prf.v
-SDC_FILES ?= constraints/prf_flow.sdc
+
+# SPEED GRADE
+# One layout serves both grades. It is closed with the clocks of GRADE (937: 937.5 MHz) and
+# signed off at 937.5 MHz by signoff/prf_937.toml and at 800 MHz by signoff/prf.toml.
+GRADE ?= 937
+GRADE_CLOCKS := constraints/prf_clocks_$(GRADE).sdc
+SDC_FILES ?= $(GRADE_CLOCKS) constraints/prf_flow.sdc
 NUM_THREADS ?= 8
 PNR_CPUS ?= 0-7
 
@@ -47,6 +53,10 @@ CLOCK_SLEW_LIMIT ?= 60
 MACRO_CLOCK_GAP ?= 40
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 15
+# SLVT cells above this share go back to LVT after each repair, where slack allows
+SLVT_TARGET ?= 0.24
+SLVT_CTS_MARGIN ?= 40
+SLVT_ROUTE_MARGIN ?= 15
 
 # ROUTING SETTINGS
 ROUTE_ADJUSTMENT ?= 0.25
@@ -63,7 +73,7 @@ GDS_ALLOW_EMPTY ?= fakeregfile_64x64
 
 # VIEW SETTINGS
 VIEWS_DIR := $(BUILD)/views
-VIEW_SDC ?= constraints/prf_func.sdc
+VIEW_SDC ?= $(GRADE_CLOCKS) constraints/prf_func.sdc
 DESIGN_NAME := prf
 
 # POWER SETTINGS
@@ -77,12 +87,12 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_ODB := $(PNR_DIR)/place.odb
 PLACED_NETLIST := $(PNR_DIR)/place.v
 
-export FLOW_DIR TECH_DIR PLATFORM_DIR NETLIST SDC_FILES NUM_THREADS
+export FLOW_DIR TECH_DIR PLATFORM_DIR NETLIST SDC_FILES NUM_THREADS GRADE
 export CORE_UTILIZATION CORE_ASPECT FROZEN_CORE_WIDTH FROZEN_CORE_HEIGHT MACRO_CHANNEL MACRO_HALO SOUTH_SHARE MACRO_NAME_PATTERN
 export SPARE_GRID SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_HIGH_PINS
 export PLACE_DENSITY SCAN_CHAINS BUMP_PITCH BUMP_OFFSET BUMP_WINDOW MACRO_POWER_MW M7_PAIRS
 export PORT_BUFFER TIMING_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_REGIONS MACRO_CLOCK_BUFFERS CLOCK_SLEW_LIMIT MACRO_CLOCK_GAP SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS VIEWS_DIR VIEW_SDC DESIGN_NAME
+export SLVT_TARGET SLVT_CTS_MARGIN SLVT_ROUTE_MARGIN ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS VIEWS_DIR VIEW_SDC DESIGN_NAME
 export RESULTS_DIR := $(PNR_DIR)
 export PNR_SETUP_HOOK
 
@@ -144,8 +154,8 @@ $(PLACED_DEF): $(PLACED_ODB)
 cts: $(PNR_DIR)/cts.odb
 
 $(PNR_DIR)/cts.inputs: $(PLACED_ODB) FORCE
-	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/cts.tcl $(PNR_SETUP_HOOK),\
-	$(PORT_BUFFER) $(TIMING_CORNERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_REGIONS) $(MACRO_CLOCK_BUFFERS) $(CLOCK_SLEW_LIMIT) $(MACRO_CLOCK_GAP) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/vt_recover.tcl $(PNR_SETUP_HOOK),\
+	$(SLVT_TARGET) $(SLVT_CTS_MARGIN) $(PORT_BUFFER) $(TIMING_CORNERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_REGIONS) $(MACRO_CLOCK_BUFFERS) $(CLOCK_SLEW_LIMIT) $(MACRO_CLOCK_GAP) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(RUN_PNR) $(FLOW_DIR)/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
@@ -154,8 +164,8 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 route: $(PNR_DIR)/route.odb $(PNR_DIR)/global_route_congestion.png
 
 $(PNR_DIR)/route.inputs: $(PNR_DIR)/cts.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/route.tcl $(PNR_SETUP_HOOK),\
-	$(TIMING_CORNERS) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/vt_recover.tcl $(PNR_SETUP_HOOK),\
+	$(SLVT_TARGET) $(SLVT_ROUTE_MARGIN) $(TIMING_CORNERS) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	$(RUN_PNR) $(FLOW_DIR)/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
@@ -168,7 +178,7 @@ $(PNR_DIR)/global_route_congestion.png: $(PNR_DIR)/route.odb $(PLACED_DEF) $(FLO
 eco: $(PNR_DIR)/eco.odb
 
 $(PNR_DIR)/eco.inputs: $(PNR_DIR)/route.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/eco.tcl $(PNR_SETUP_HOOK),$(TIMING_CORNERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS))
+	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/vt_recover.tcl $(PNR_SETUP_HOOK),$(SLVT_TARGET) $(TIMING_CORNERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS))
 
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs
 	$(RUN_PNR) $(FLOW_DIR)/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -20 $(PNR_DIR)/eco.log; exit 1; }

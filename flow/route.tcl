@@ -43,6 +43,8 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+source $::env(FLOW_DIR)/vt_recover.tcl
+recover_slvt $::env(SLVT_TARGET) $::env(SLVT_ROUTE_MARGIN)
 global_route -end_incremental -congestion_report_file $results/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary "after repair on global routes"

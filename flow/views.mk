@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift
+# A functional mode for each speed grade; the shift mode is the same in both.
+VIEW_MODES := func_800 func_937 shift
 BUMP_WINDOWS ?= $(PNR_DIR)/windows.csv
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 # The output tables are interpolated between 2.88 and 5.76 fF around the 4 fF load, which leaves
@@ -51,8 +52,14 @@ $(LAYOUT_VIEWS) &: $(VIEWS_DIR)/views.inputs
 	$(call run_view,layout,VIEW_STEP=layout,$(PNR) -exit)
 
 # CONSTRAINTS BY MODE
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	$(call run_view,constraints_$*,VIEW_STEP=constraints VIEW_MODE=$* MODE_SDC=$< TIMING_CORNERS="SS SS FF FF",$(PNR) -exit)
+# The functional mode of each grade reads the grade's clocks and then the shared body.
+$(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc: constraints/$(DESIGN_NAME)_clocks_%.sdc constraints/$(DESIGN_NAME)_func.sdc \
+		$(VIEWS_DIR)/$(DESIGN_NAME).spef
+	$(call run_view,constraints_func_$*,VIEW_STEP=constraints VIEW_MODE=func_$* MODE_SDC="$(wordlist 1,2,$^)" \
+		TIMING_CORNERS="SS SS FF FF",$(PNR) -exit)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: constraints/$(DESIGN_NAME)_shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	$(call run_view,constraints_shift,VIEW_STEP=constraints VIEW_MODE=shift MODE_SDC=$< TIMING_CORNERS="SS SS FF FF",$(PNR) -exit)
 
 # TIMING MODELS BY CORNER
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).spef
@@ -61,7 +68,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).spef
 # LIBERTY READ-BACK
 # The block's own port timing and clock latencies at each corner, under the hand-off constraints
 # without driving cells
-$(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/block_%.clocks.tsv &: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef scripts/compare_liberty.tcl
+$(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/block_%.clocks.tsv &: $(VIEWS_DIR)/$(DESIGN_NAME)_func_$(GRADE).sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef scripts/compare_liberty.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	cd $(CURDIR) && COMPARE_ROLE=block TIMING_CORNERS="$* $*" HANDOFF_SDC=$< PORT_TABLE=$(VIEW_CHECK_DIR)/block_$*.tsv \
 		CLOCK_TABLE=$(VIEW_CHECK_DIR)/block_$*.clocks.tsv \
@@ -70,7 +77,7 @@ $(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/block_%.clocks.tsv &: $(VIEWS_DI
 
 # compare_model LIBERTY, CORNER, LOG
 # The hand-off driving cell is a BUFx2_ASAP7_75t_L, so the model side reads the corner's library of it.
-compare_model = cd $(CURDIR) && COMPARE_ROLE=model VIEW_CORNER=$(2) LIBERTY=$(1) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+compare_model = cd $(CURDIR) && COMPARE_ROLE=model VIEW_CORNER=$(2) LIBERTY=$(1) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func_$(GRADE).sdc \
 	PORT_TABLE=$(VIEW_CHECK_DIR)/block_$(2).tsv CLOCK_TABLE=$(VIEW_CHECK_DIR)/block_$(2).clocks.tsv \
 	DRIVER_LIBERTY=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_220122.lib.gz \
 	TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) WORK_DIR=$(VIEW_CHECK_DIR) \
