@@ -2,6 +2,7 @@ BUILD ?= build
 JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/prf.toml
+GRADE_CONFIG := signoff/prf_937.toml
 # The installed flow's home, where the kit's platform files lie. The machine's environment
 # sets it; the default serves where it is unset.
 FLOW_HOME ?= /opt/orfs/flow
@@ -9,6 +10,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/lockstep.mk
 include flow/flow.mk
 include flow/metal_eco.mk
 include flow/eco_checks.mk
@@ -20,8 +22,10 @@ all: final
 	$(MAKE) views
 
 # FUNCTION CHECKS
+# The testbench runs at both grades' periods; coverage and mutants do not depend on the period.
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(GRADE_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_$(GRADE)
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: place
