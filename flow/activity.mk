@@ -7,7 +7,7 @@ ACTIVITY_VCD := $(ACTIVITY_DIR)/workload.vcd
 ACTIVITY_SCOPE := prf_activity_tb/bench/dut
 ACTIVITY_MIN_SHARE ?= 0.90
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 ACTIVITY_FILES = $(CHECK_CELLS) $(CHECK_MACRO_MODEL) $(ACTIVITY_NETLIST) $(BENCH_FILES) $(ACTIVITY_BENCH)
 ACTIVITY_ARGS = $(ACTIVITY_RUN) +period_ns=$(CORE_PERIOD_NS)
 
@@ -25,7 +25,7 @@ $(PLACED_NETLIST): $(PLACED_ODB)
 activity: $(ACTIVITY_VCD)
 
 $(ACTIVITY_DIR)/activity.inputs: $(ACTIVITY_NETLIST) $(CHECK_CELLS) FORCE
-	@test -n "$(BENCH_FILES)" -a -n "$(CORE_PERIOD_NS)" || { echo "design.json gives no bench files or clock period"; exit 1; }
+	@test -n "$(BENCH_FILES)" -a -n "$(CORE_PERIOD_NS)" || { echo "design.json or $(GRADE_DESIGN) gives no bench files or clock period"; exit 1; }
 	$(call stamp,$@,$(ACTIVITY_FILES),$(ACTIVITY_ARGS))
 
 $(ACTIVITY_VCD): $(ACTIVITY_DIR)/activity.inputs

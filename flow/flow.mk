@@ -10,6 +10,7 @@ NETLIST ?= $(BUILD)/synth/prf.v
 # signed off at 937.5 MHz by signoff/prf_937.toml and at 800 MHz by signoff/prf.toml.
 GRADE ?= 937
 GRADE_CLOCKS := constraints/prf_clocks_$(GRADE).sdc
+GRADE_DESIGN := $(if $(filter 800,$(GRADE)),design.json,design_$(GRADE).json)
 SDC_FILES ?= $(GRADE_CLOCKS) constraints/prf_flow.sdc
 NUM_THREADS ?= 8
 PNR_CPUS ?= 0-7
@@ -80,7 +81,10 @@ DESIGN_NAME := prf
 BUMP_PITCH ?= 40
 BUMP_OFFSET ?= 20
 BUMP_WINDOW ?= 24
-MACRO_POWER_MW ?= 3.0
+# The specification's macro power at each grade's clock
+MACRO_POWER_MW_800 := 3.0
+MACRO_POWER_MW_937 := 3.52
+MACRO_POWER_MW ?= $(MACRO_POWER_MW_$(GRADE))
 M7_PAIRS ?= 16
 
 PLACED_DEF := $(PNR_DIR)/place.def

@@ -18,14 +18,14 @@ metal-eco: eco-layout eco-checks eco-views
 
 # RTL COPY
 $(ECO_BUILD)/rtl.inputs: FORCE
-	$(call stamp,$@,$(DESIGN_FILES) design.json scripts/eco_design.py $(wildcard $(ECO)/rtl.patch),$(ECO_BENCH_DEFINES))
+	$(call stamp,$@,$(DESIGN_FILES) $(GRADE_DESIGN) scripts/eco_design.py $(wildcard $(ECO)/rtl.patch),$(ECO_BENCH_DEFINES))
 
 $(ECO_BUILD)/design.json: $(ECO_BUILD)/rtl.inputs
 	rm -rf $(ECO_BUILD)/rtl
 	mkdir -p $(ECO_BUILD)/rtl
 	cp $(DESIGN_FILES) $(ECO_BUILD)/rtl/
 	if [ -f $(ECO)/rtl.patch ]; then patch -s -d $(ECO_BUILD) -p1 < $(ECO)/rtl.patch; fi
-	python3 scripts/eco_design.py design.json $(ECO_BUILD) $(ECO_BENCH_DEFINES) > $@
+	python3 scripts/eco_design.py $(GRADE_DESIGN) $(ECO_BUILD) $(ECO_BENCH_DEFINES) > $@
 
 eco-rtl: $(ECO_BUILD)/design.json
 

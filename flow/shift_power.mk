@@ -32,9 +32,9 @@ SHIFT_SIGNOFF_CONFIG := signoff/prf-shift.toml
 SHIFT_DESIGN := $(SHIFT_DIR)/design.json
 SHIFT_RUNS = $(foreach pattern,$(SHIFT_PATTERNS),"+pattern=$(pattern) +seed=$(SHIFT_SEED)")
 
-$(SHIFT_DESIGN): design.json $(SHIFT_POWER_BENCH) $(FLOW_DIR)/shift_power.mk
+$(SHIFT_DESIGN): $(GRADE_DESIGN) $(SHIFT_POWER_BENCH) $(FLOW_DIR)/shift_power.mk
 	@mkdir -p $(dir $@)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	python3 -c 'import json, sys; design = json.load(open("$(GRADE_DESIGN)")); \
 		design["bench"] = {"top": "prf_shift_power_tb", "files": ["$(SHIFT_POWER_BENCH)"], "inc": [], "data": [], \
 		"seconds": 40, "plusargs": sys.argv[2:]}; json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(SHIFT_RUNS)
 

@@ -1,4 +1,5 @@
-include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_800.toml"]
+# The drill is judged against the limits of the grade at which the layout is closed.
+include = ["signoff/prf_937.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_937.toml"]
 name = "prf-drill"
 design = "build/eco/drill/design.json"
 
@@ -14,7 +15,7 @@ gds = "build/eco/drill/pnr/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-reason = "a metal-only ECO of release 1.1 on spare cells"
+reason = "a metal-only ECO of release 2.0 on spare cells"
 
 [[goal]]
 figure = "cells_added"

@@ -1,4 +1,5 @@
-include = ["signoff/prf.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_800.toml"]
+# Shift power of the layout as closed, with the macro allowance of the 937.5 MHz grade.
+include = ["signoff/prf_937.limits.toml", "signoff/prf.bumps.toml", "signoff/prf.common.toml", "signoff/prf.func_937.toml"]
 design = "$shift_design"
 name = "prf-shift-$pattern"
 
