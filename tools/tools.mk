@@ -28,7 +28,11 @@ EQ_LIBRARIES = $(sort $(foreach flavour,RVT LVT SLVT,$(wildcard $(ASAP7_NLDM)/as
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) design.json $(DESIGN_FILES)
+# Synthesis is redone when the content of its inputs changes, not their dates
+$(SYNTH_DIR)/synth.inputs: FORCE
+	$(call stamp,$@,tools/synth.tcl $(SYNTH_SDC) design.json $(DESIGN_FILES),$(SYNTH_FLAVOURS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@test -n "$(DESIGN_FILES)" || { echo "design.json names no RTL files"; exit 1; }
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
