@@ -15,6 +15,18 @@ ECO plan of release 1.1 and the drill's change list against the netlists
 of run S5 and the first layout build of 1.1 with spares (placement to
 global route, not yet recorded in ``runs/``).
 
+Rows 28 to 32 are rows 17 to 21 of the architecture's review of the
+937.5 MHz speed grade (architecture, section "Speed grade of 937.5 MHz").
+Rows 33 to 48 came from a reading of the restructuring plan of release
+2.0 and its candidate RTL diff against 1.1 (``e2c2076``), made before the
+RTL was committed. That reading compared each changed next-state function
+with its 1.1 form case by case, ran four lock-step seeds (15,000 to
+200,000 cycles, one at the 1.25 ns period) and a side-by-side bench of the
+1.1 and 2.0 FIFO, scheduler and queue on random inputs (300,000 cycles at
+``QUEUE_DEPTH`` 6, 100,000 each at 2 and 4, outside the tree). Its timing
+figures are estimates from the placed trial G2 (``runs/g01-g04-speed-grade.rst``);
+the "covered by" column gives the run that settled each one.
+
 Testbench runs are named by their ``+test`` argument. All runs named
 below pass in the sign-off testbench check, with 12 operands per cycle in
 the workload run and a conflict-free latency of 5. Rows 1, 5, 7, 14 and 15
@@ -365,3 +377,183 @@ check marked "not run yet" has not produced a result.
      - The specification counts an inverter, and for a reset a gate, with
        each spare flop that an ECO uses (Spare cells, Ties and clocks).
      - a review of each change list against the spares left (no check)
+   * - 28
+     - The outline is locked, and the floorplan check holds the starting
+       utilization to 48% within 0.5 points on the 23,803.6 um2 core,
+       about 120 um2 of netlist growth over 1.1. Duplicating the 288
+       crossbar select bits costs about 105 um2, and synthesis at the
+       faster clock upsizes far more, so the check fails, and a higher
+       target would also relax the 800 MHz product on the same layout.
+     - serious
+     - The grade keeps the specification's starting utilization. Repair
+       after placement may upsize and is reported as the final
+       utilization. A grade that cannot close within it is a listed miss.
+     - the floorplan check at every landing (48.42% on 2.0). Trial G1,
+       1.1 synthesized at 1.066 ns, failed it at 49.52%
+       (``runs/g01-g04-speed-grade.rst``)
+   * - 29
+     - The locked testbench's open-items list has the single row ``*``,
+       so a restructured loop that raised hold a cycle late could be
+       listed as a bench error while CI stays green.
+     - serious
+     - The row stays, as the lock requires. A bench failure on 2.0 is a
+       fault of 2.0 unless a line of the specification or interface shows
+       otherwise. Nothing is listed under ``prf``, and the release bars
+       admit no open item.
+     - ``signoff/pending`` lists nothing under ``prf`` or ``prf_937``;
+       the release runs of both configurations
+   * - 30
+     - With the 680 ps request budget kept absolute, the boundary path
+       with the issue queue is about 1,166 ps against 1,066 ps, and the
+       other three budgets miss by 74 to 92 ps, while both blocks pass
+       alone.
+     - serious (not adopted)
+     - Not adopted. Every block of the core closes to the faster clock,
+       so the boundary budgets keep their share of the period (54.4, 50,
+       44.8 and 40%), derived in the SDC from the period.
+     - sign-off's sdc check of ``prf_937`` and ``prf``
+       (``constraints/prf_func.sdc``)
+   * - 31
+     - The flow's drop was 2.26% at 142.1 mW against the bar of 2.7%. At
+       the grade the macros draw 16 x 3.52 mW and the logic about 17%
+       more, near 2.65% before the grade's added cells.
+     - moderate
+     - The drop budget is derived again at the grade's power, with a flow
+       bar for each grade, before any change of the grid (specification,
+       Drop budget).
+     - the flow's drop and sign-off's ir of ``prf_937``
+       (``doc/ir_report.rst``)
+   * - 32
+     - The draft gave the hold budget as "about 426 ps", below the locked
+       426.4 ps, and the shared sign-off file held the ``func`` mode at
+       1.25 ns, which a grade configuration including it would inherit.
+     - minor
+     - The SDC derives every budget from the period, and the
+       period-dependent settings moved into ``prf.func_800.toml`` and
+       ``prf.func_937.toml``.
+     - ``signoff validate`` and the sdc check of both configurations
+   * - 33
+     - The worst SC-AR path into the bank queues runs from the grant
+       through ``granted_ports``, the OR of the eight banks and
+       ``second_released`` back into every queue's waiting and eligible
+       update, 450 ps of buffered wire. The plan does not touch it (trial
+       -58.3 ps).
+     - serious
+     - None in RTL. The shorter rank and select logic left the repair
+       room on this path, and it closed at +15.3 ps after the ECO
+       rounds. Forming ``second_released`` beside the queues was kept as
+       the next fix.
+     - routed path classes of G3 (``runs/g01-g04-speed-grade.rst``) and
+       sign-off slack of ``prf_937``
+   * - 34
+     - The arbiter-to-address class (+64.6 ps placed) leaves out the
+       hold buffers on the macro inputs, about 150 ps at SS.
+     - serious
+     - None needed. With the hold buffers in, the class has +164.6 ps
+       after the ECO rounds of G3.
+     - routed path classes of G3
+   * - 35
+     - In the FIFO, pop settles near 898 ps and still drives ``tag[0]``,
+       both match copies and ``head_entry`` from one net (75 ps in the
+       trial). The class would miss by about 40 ps.
+     - serious
+     - Kept as planned. The class closed at +7.2 ps (routed, after the
+       ECO rounds). A one-hot 3:1 select with pop folded into it stays in
+       reserve.
+     - routed path classes of G3 and sign-off slack of ``prf_937``
+   * - 36
+     - With ``queued`` as the last select, the pending class has under
+       10 ps left against the estimate.
+     - moderate
+     - None needed: +18.0 ps routed.
+     - routed path classes of G3
+   * - 37
+     - The grant into the crossbar selects has +0.6 ps placed, about
+       -9 ps with the clock's variation.
+     - moderate
+     - None needed: +68.2 ps routed.
+     - routed path classes of G3
+   * - 38
+     - The push now feeds both pop outcomes and one more select level,
+       on a port with +2.6 ps in the trial.
+     - moderate
+     - None needed. The placed 2.0 design read -38.0 ps with ideal clocks
+       and the port closed at +21.3 ps after repair.
+     - placed and routed path classes of G3 and sign-off's port budgets
+       of ``prf_937``
+   * - 39
+     - The FIFO rewrite may take much of the 120 um2.
+     - moderate
+     - Measured: synthesis gives 10,771.9 um2 against 10,670.3 for 1.1,
+       and the starting utilization is 48.42%.
+     - the floorplan check on 2.0
+   * - 40
+     - With an unknown ``pop`` the 2.0 FIFO goes to X in every register,
+       while 1.1 treats X as no pop. With an unknown ``queued`` the 2.0
+       pending state takes the no-queue branch and hides the X.
+     - minor
+     - Not changed. Both signals are known from the first cycle after
+       reset in every legal sequence. The conditional form that spreads
+       X only where the outcomes differ was synthesized and came out
+       45.3 um2 larger (10,817.2 um2), which would take the starting
+       utilization over 48.5%. This stays a known difference of
+       four-state simulation.
+     - ``check-xprop`` on the RTL and on the placed netlist (passes);
+       listed in the README
+   * - 41
+     - The fault patches and the lock-step fault that edit the FIFO must
+       follow the new RTL. The re-based ``request_kept_in_reset`` masks
+       pop in reset in every select, where 1.1's head bank mux used the
+       unmasked pop.
+     - minor
+     - Re-based with the RTL in one commit. The patch note says how the
+       fault was re-based; it keeps requests through reset, which is its
+       meaning.
+     - sign-off's faults check (12 of 12 caught) and ``make
+       lockstep-fails``
+   * - 42
+     - FIFO next state for both pop outcomes, at every fill level, with a
+       push into a full FIFO and a pop.
+     - none found
+     - Equal to 1.1 for pop 0 and 1.
+     - ``make equivalence-release`` and the lock-step seeds
+   * - 43
+     - Pending state with ``queued`` last, all 32 input combinations.
+     - none found
+     - Same Boolean function.
+     - ``make equivalence-release``
+   * - 44
+     - Binary rank against the slot position, ranks of 8 to 11, accept
+       limit 0, slots freed by a grant in the same cycle, duplicate ranks.
+     - none found
+     - ``free_before`` is one-hot, so the slot position is its index, and
+       a rank of 8 or more matches no slot as it had no one-hot bit.
+     - ``make equivalence-release``. The lock-step bench does not count
+       ranks of 8 or more.
+   * - 45
+     - A reset of either domain in mid-traffic, with a pop or push in the
+       reset cycle.
+     - none found
+     - No reset branch changed, and the registers without reset take
+       functions equal to 1.1.
+     - lock-step seeds (core, ring and both resets)
+   * - 46
+     - Ring writes of the depth limit and the merge and forward enables
+       in mid-traffic.
+     - none found
+     - The depth limit reaches the changed logic only through the accept
+       limit, and the enables act ahead of the changed logic.
+     - lock-step seeds (every CTRL and DEPTH value)
+   * - 47
+     - Forwarding in the request's own cycle, joins and duplicate heads.
+     - none found
+     - Unchanged logic, reaching the changed functions only through pop
+       and ``queued``.
+     - lock-step traffic classes "forward same edge", "duplicate same
+       edge" and the rest
+   * - 48
+     - The two assertions that read the changed signals.
+     - none found
+     - Equal in two-state logic, and different only for an unknown pop
+       (row 40).
+     - the bench and lock-step runs, with no assertion failure

@@ -137,7 +137,8 @@ module prf #(
   logic [BANKS-1:0][11:0] bank_granted_ports;
   logic [BANKS-1:0][11:0] bank_queue_match;
   logic [PORTS-1:0]       second_released;
-  logic [PORTS-1:0][7:0]  entry_rank;
+  logic [PORTS-1:0]       entry_request;
+  logic [PORTS-1:0][3:0]  entry_rank;
   logic [PORTS-1:0][11:0] insert_ports;
   logic [PORTS-1:0]       insert_waiting;
   logic [PORTS-1:0]       join_allowed;
@@ -161,6 +162,7 @@ module prf #(
     .bank_queue_match   (bank_queue_match),
     .second_released    (second_released),
     .pop                (pop),
+    .entry_request      (entry_request),
     .entry_rank         (entry_rank),
     .insert_ports       (insert_ports),
     .insert_waiting     (insert_waiting),
@@ -198,6 +200,7 @@ module prf #(
       .head_entry      (head_entry),
       .in_bank         (bank_heads[b]),
       .second_released (second_released),
+      .entry_request   (entry_request),
       .entry_rank      (entry_rank),
       .insert_ports    (insert_ports),
       .insert_waiting  (insert_waiting),

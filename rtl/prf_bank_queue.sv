@@ -10,7 +10,8 @@ module prf_bank_queue #(
   input  logic [11:0][5:0]  head_entry,
   input  logic [11:0]       in_bank,          // head of the port is in this bank
   input  logic [11:0]       second_released,
-  input  logic [11:0][7:0]  entry_rank,       // one-hot rank of a head that needs an entry
+  input  logic [11:0]       entry_request,    // the head needs an entry
+  input  logic [11:0][3:0]  entry_rank,       // its rank among the requests of its bank
   input  logic [11:0][11:0] insert_ports,
   input  logic [11:0]       insert_waiting,
   input  logic [11:0]       join_allowed,
@@ -152,14 +153,15 @@ module prf_bank_queue #(
 
   // SLOT ALLOCATION
   // The scheduler ranks the heads that need an entry in this bank. Rank r takes the r-th free
-  // slot, counting slots granted in this cycle as free, if r is below the accept limit. Slot
-  // positions are counted in one-hot form with no adder, because the grants feed them and the
-  // ranks arrive last.
+  // slot, counting slots granted in this cycle as free, if r is below the accept limit. Each
+  // slot's position among the free slots is formed from the grants while the ranks are still
+  // being counted, and a slot takes the head whose binary rank equals it: the ranks arrive
+  // last and meet one equality compare.
   logic [DEPTH-1:0] free_slot;
   logic [DEPTH:0][7:0] free_before;       // free_before[e][k]: k of the slots below e are free
-  logic [7:0] below_limit;
-  logic [DEPTH-1:0][7:0] open_rank;       // open_rank[e][r]: rank r is written to slot e
-  logic [PORTS-1:0][7:0] bank_rank;       // ranks of the heads in this bank
+  logic [DEPTH-1:0][2:0] slot_rank;       // slot_rank[e]: free slots below e
+  logic [DEPTH-1:0] slot_open;            // slot e is free and its rank is below the accept limit
+  logic [PORTS-1:0] bank_request;         // heads in this bank that need an entry
   logic [DEPTH-1:0][PORTS-1:0] write_select;
   logic [DEPTH-1:0] written;
   logic [DEPTH-1:0][5:0] new_tag;
@@ -176,28 +178,23 @@ module prf_bank_queue #(
   end
 
   always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      below_limit[r] = 3'(r) < accept_limit;
-    end
     for (int e = 0; e < DEPTH; e++) begin
+      slot_rank[e] = '0;
       for (int r = 0; r < 8; r++) begin
-        open_rank[e][r] = free_slot[e] & free_before[e][r] & below_limit[r];
+        slot_rank[e] = slot_rank[e] | ({3{free_before[e][r]}} & 3'(r));
       end
+      slot_open[e] = free_slot[e] & (slot_rank[e] < accept_limit);
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      bank_rank[p] = entry_rank[p] & {8{in_bank[p]}};
-    end
-  end
+  assign bank_request = entry_request & in_bank;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       new_tag[e] = '0;
       new_ports[e] = '0;
       for (int p = 0; p < PORTS; p++) begin
-        write_select[e][p] = |(bank_rank[p] & open_rank[e]);
+        write_select[e][p] = bank_request[p] & slot_open[e] & (entry_rank[p] == {1'b0, slot_rank[e]});
         new_tag[e] = new_tag[e] | ({6{write_select[e][p]}} & head_entry[p]);
         new_ports[e] = new_ports[e] | ({PORTS{write_select[e][p]}} & insert_ports[p]);
         new_waiting[e][p] = write_select[e][p] & insert_waiting[p];
@@ -261,7 +258,7 @@ module prf_bank_queue #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int p = 0; p < PORTS; p++) begin
-        assert (!(|entry_rank[p]) || in_bank[p] == (head_tag[p][8:6] == 3'(BANK)));
+        assert (!(entry_request[p] && !entry_rank[p][3]) || in_bank[p] == (head_tag[p][8:6] == 3'(BANK)));
       end
     end
   end

@@ -15,7 +15,8 @@ module prf_sched (
   input  logic [7:0][11:0]  bank_queue_match,
   output logic [11:0]       second_released,  // the older of two pending reads is granted
   output logic [11:0]       pop,
-  output logic [11:0][7:0]  entry_rank,       // one-hot, zero if no entry is needed
+  output logic [11:0]       entry_request,    // the head needs an entry of its own
+  output logic [11:0][3:0]  entry_rank,       // its place among the bank's requests this cycle
   output logic [11:0][11:0] insert_ports,
   output logic [11:0]       insert_waiting,
   output logic [11:0]       join_allowed,     // a matching head would join its queued read
@@ -198,13 +199,10 @@ module prf_sched (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      for (int r = 0; r < 8; r++) begin
-        entry_rank[i][r] = need_entry[i] & (rank[i] == 4'(r));
-      end
-    end
-  end
+  // The queues compare the binary rank with each free slot's position, which they form from
+  // their own grants while the rank is still being counted.
+  assign entry_request = need_entry;
+  assign entry_rank = rank;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
@@ -236,11 +234,17 @@ module prf_sched (
       pending_one <= '0;
       pending_two <= '0;
     end else begin
+      // queued settles last, so it makes the final select between two next states
       for (int p = 0; p < PORTS; p++) begin
-        pending_none[p] <= pending_none[p] & !queued[p] | pending_one[p] & port_granted[p] & !queued[p];
-        pending_one[p] <= pending_one[p] & (port_granted[p] ~^ queued[p]) | pending_none[p] & queued[p]
-                          | pending_two[p] & port_granted[p] & !queued[p];
-        pending_two[p] <= pending_two[p] & !(port_granted[p] & !queued[p]) | pending_one[p] & !port_granted[p] & queued[p];
+        if (queued[p]) begin
+          pending_none[p] <= 1'b0;
+          pending_one[p] <= pending_none[p] | pending_one[p] & port_granted[p];
+          pending_two[p] <= pending_two[p] | pending_one[p] & !port_granted[p];
+        end else begin
+          pending_none[p] <= pending_none[p] | pending_one[p] & port_granted[p];
+          pending_one[p] <= pending_one[p] & !port_granted[p] | pending_two[p] & port_granted[p];
+          pending_two[p] <= pending_two[p] & !port_granted[p];
+        end
       end
     end
   end
