@@ -14,7 +14,7 @@ proc read_lines {path} {
 proc sdc_ports {path commands} {
     set reader [interp create -safe]
     $reader eval {
-        proc unknown {args} {}
+        proc unknown {args} { return 0 }
         proc get_ports {args} { return [list ports [lindex $args end]] }
     }
     set ::sdc_patterns {}
@@ -199,11 +199,18 @@ link_design ${cell}_wrapper
 # derates, but its clock-to-output arcs are nominal and take the derate as any cell delay does.
 # The clocks must stay propagated, or the timer takes the model's clock tree delay off the required
 # time of every check.
+# A dropped line that opens a block (an if on a dropped variable) takes the block with it.
 set dropped_variables {}
 set kept {}
+set open_braces 0
 foreach line [read_lines $handoff_sdc] {
     if {[string index [string trimright $line] end] eq "\\"} {
         error "$handoff_sdc: continued lines are not read: $line"
+    }
+    set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$open_braces > 0} {
+        incr open_braces $depth
+        continue
     }
     set drop [regexp {^\s*set_driving_cell\s} $line]
     if {[regexp {get_pins|get_cells|get_nets} $line]} {
@@ -216,6 +223,9 @@ foreach line [read_lines $handoff_sdc] {
     }
     if {$drop && [regexp {^\s*set\s+(\w+)\s} $line -> variable]} {
         lappend dropped_variables $variable
+    }
+    if {$drop && $depth > 0} {
+        set open_braces $depth
     }
     if {!$drop} {
         lappend kept $line
