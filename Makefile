@@ -43,11 +43,14 @@ placed-sims: place
 # metal-only ECO on that database with its own checks and sign-off. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, and --release applies the release bars.
 # The views are made before the run, which compares the published ones with them.
+# One layout, signed off at both grades, then the own checks and the drill
 signoff: final
 	$(MAKE) views
 	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf_$(GRADE) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf || status=1; \
 	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
+	$(MAKE) lockstep equivalence-release || status=1; \
 	$(MAKE) signoff-eco ECO=eco/drill || status=1; \
 	exit $$status
 

@@ -244,3 +244,18 @@ include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/pictures.mk
 include $(FLOW_DIR)/activity.mk
 include $(FLOW_DIR)/shift_power.mk
+
+# PATH CLASSES
+# Worst setup path of each class of the block (scripts/path_classes.tcl) on a saved stage:
+# PATH_STAGE=placed reads place.odb with ideal clocks, PATH_STAGE=routed reads eco.odb with
+# the extracted parasitics of the last repair round.
+PATH_STAGE ?= placed
+PATH_DB = $(if $(filter placed,$(PATH_STAGE)),$(PLACED_ODB),$(PNR_DIR)/eco.odb)
+PATH_SPEF = $(if $(filter placed,$(PATH_STAGE)),,$(PNR_DIR)/eco.spef)
+PATH_TABLE ?= $(PNR_DIR)/classes_$(PATH_STAGE).tsv
+.PHONY: path-classes
+path-classes:
+	cd $(CURDIR) && PATH_DB=$(PATH_DB) PATH_STAGE=$(PATH_STAGE) PATH_SPEF=$(PATH_SPEF) PATH_TABLE=$(PATH_TABLE) \
+		taskset -c $(PNR_CPUS) $(PNR) -exit scripts/path_classes.tcl > $(PNR_DIR)/classes_$(PATH_STAGE).log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/classes_$(PATH_STAGE).log; exit 1; }
+	column -t -s "$$(printf '\t')" $(PATH_TABLE) | cut -c1-150
