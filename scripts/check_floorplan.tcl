@@ -225,19 +225,25 @@ result [expr {[llength $intruders] == 0}] "macro keep-outs" \
 result [expr {$tap_count > 0}] "tap cells" "$tap_count placed"
 
 # THRESHOLD VOLTAGE MIX
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor] && ![string match "TAPCELL*" $name]} {
+# Taps, fillers and decaps carry a Vt layer but no logic, so they are not counted.
+proc check_slvt {block label} {
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+            continue
+        }
         incr cells
         if {$flavor eq "SL"} {
             incr slvt
         }
     }
+    set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+    result [expr {$cells > 0 && $share <= 25.0}] "slvt share$label" [format "%.1f%% of %d cells, limit 25%%" $share $cells]
 }
-set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
-result [expr {$cells > 0 && $share <= 25.0}] "slvt share" [format "%.1f%% of %d cells, limit 25%%" $share $cells]
+
+check_slvt $block ""
 
 # PINS
 proc port_side {bterm} {
@@ -551,10 +557,13 @@ check_spares $block ""
 if {[info exists ::env(FINAL_DEF)] && $::env(FINAL_DEF) ne ""} {
     if {![file readable $::env(FINAL_DEF)]} {
         result 0 "spare cells, routed" "cannot read $::env(FINAL_DEF)"
+        result 0 "slvt share, routed" "cannot read $::env(FINAL_DEF)"
     } else {
         set final_db [odb::dbDatabase_create]
         read_libraries $final_db
-        check_spares [[odb::read_def [$final_db getTech] $::env(FINAL_DEF)] getBlock] ", routed"
+        set final_block [[odb::read_def [$final_db getTech] $::env(FINAL_DEF)] getBlock]
+        check_spares $final_block ", routed"
+        check_slvt $final_block ", routed"
     }
 }
 

@@ -82,3 +82,27 @@ set master [$spare getMaster]
 $spare swapMaster [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
 write_def $cases/spare_flavour.def
 $spare swapMaster $master
+
+# SLVT SHARE: logic cells swapped to SLVT until a third of them are
+set logic {}
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base flavor] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]
+        && ![string match "spare_*" [$inst getName]]} {
+        if {$flavor eq "SL"} {
+            incr slvt
+        } else {
+            lappend logic [list $inst $base]
+        }
+    }
+}
+set wanted [expr {([llength $logic] + $slvt) / 3 - $slvt}]
+foreach entry [lrange $logic 0 [expr {$wanted - 1}]] {
+    lassign $entry inst base
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+    }
+}
+write_def $cases/slvt_excess.def

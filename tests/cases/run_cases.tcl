@@ -74,6 +74,7 @@ foreach {fault pattern} {
     spare_tie {FAIL spare cells}
     spare_reach {FAIL spare reach}
     spare_flavour {FAIL spare cells: 1 faults}
+    slvt_excess {FAIL slvt share: 3[0-9].[0-9]% of}
 } {
     set ::env(PLACED_DEF) $cases/$fault.def
     expect "floorplan, $fault" 0 $pattern $check
