@@ -61,6 +61,7 @@ $(PNR_DIR)/ir_workload.rpt: $(PNR_DIR)/ir_workload.inputs
 	grep -a "^activity\|^workload power\|^drop analysis\|^Total power\|^Worstcase IR drop\|^Percentage drop" \
 		$(PNR_DIR)/ir_workload.log > $@
 	@cat $@
+	python3 scripts/check_drop_bar.py $@ $(IR_FLOW_BAR_PCT)
 
 # BAD ACTIVITY
 # The drop analysis must stop on a missing file, an empty file and a dump of the clock alone.
@@ -82,3 +83,9 @@ check-ir-fails: $(IR_DATABASE)
 		echo "$$name: $$(grep -m1 "$$message" $$log)"; \
 	done
 	@echo "PASS drop analysis refused the missing, empty and clock-only activity files"
+	@printf '%s\n' 'drop analysis of VDD' 'Percentage drop  : 2.71 %' 'drop analysis of VSS' 'Percentage drop  : 1.00 %' \
+		> $(IR_CASES_DIR)/over_bar.rpt
+	@! python3 scripts/check_drop_bar.py $(IR_CASES_DIR)/over_bar.rpt 2.7 || { echo "FAIL the bar took 2.71% on VDD"; exit 1; }
+	@printf '%s\n' 'drop analysis of VDD' 'Percentage drop  : 1.00 %' > $(IR_CASES_DIR)/one_rail.rpt
+	@! python3 scripts/check_drop_bar.py $(IR_CASES_DIR)/one_rail.rpt 2.7 || { echo "FAIL the bar took a report without VSS"; exit 1; }
+	@echo "PASS the flow's drop bar refused 2.71% and a report without VSS"

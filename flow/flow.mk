@@ -85,6 +85,8 @@ BUMP_WINDOW ?= 24
 MACRO_POWER_MW_800 := 3.0
 MACRO_POWER_MW_937 := 3.52
 MACRO_POWER_MW ?= $(MACRO_POWER_MW_$(GRADE))
+# The flow's drop bar at the grade's power, 0.3% under the 3% limit (specification, Drop budget)
+IR_FLOW_BAR_PCT ?= 2.7
 M7_PAIRS ?= 16
 
 PLACED_DEF := $(PNR_DIR)/place.def
