@@ -103,7 +103,7 @@ set_max_delay $core_period -ignore_clock_latency -from $snapshot_transfer -to [g
 set_false_path -hold -from $snapshot_transfer -to [get_clocks ring_clk]
 
 # SCAN ACROSS THE CLOCKS
-# Chains 9 and 10 start in ring_clk's registers and pass to the core clock through a lockup
+# The chains that start in ring_clk's registers pass to the core clock through a lockup
 # latch. These paths carry data only in shift, which runs both clocks at one rate
 # (prf_shift.sdc). Here the core clock of the 937.5 MHz grade keeps no fixed phase to ring_clk,
 # and the paths would be timed over whatever short gap their edges leave, so they are bounded to

@@ -94,6 +94,14 @@ scheme = "qualified"
 from = ["u_ring.u_node.settings_xfer*", "u_ring.u_core.snapshot_xfer*"]
 reason = "transfer registers held stable while the request is up; captured only on the synchronized request"
 
+# In shift both clocks come from the tester at one rate and phase. The chains that start in
+# ring_clk's registers enter the core clock's through a lockup latch.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*", "scan_lockup_*"]
+modes = ["shift"]
+reason = "scan chains between ring_clk and clk registers, through lockup latches; in shift the tester drives both clocks at 100 MHz in phase"
+
 # LOCKUP LATCHES
 [[allow]]
 what = "latch"
