@@ -24,7 +24,7 @@ with its 1.1 form case by case, ran four lock-step seeds (15,000 to
 200,000 cycles, one at the 1.25 ns period) and a side-by-side bench of the
 1.1 and 2.0 FIFO, scheduler and queue on random inputs (300,000 cycles at
 ``QUEUE_DEPTH`` 6, 100,000 each at 2 and 4, outside the tree). Its timing
-figures are estimates from the placed trial G2 (``runs/g01-g04-speed-grade.rst``);
+figures are estimates from the placed trial G2 (``runs/g01-g03-speed-grade.rst``);
 the "covered by" column gives the run that settled each one.
 
 Testbench runs are named by their ``+test`` argument. All runs named
@@ -390,7 +390,7 @@ check marked "not run yet" has not produced a result.
        utilization. A grade that cannot close within it is a listed miss.
      - the floorplan check at every landing (48.42% on 2.0). Trial G1,
        1.1 synthesized at 1.066 ns, failed it at 49.52%
-       (``runs/g01-g04-speed-grade.rst``)
+       (``runs/g01-g03-speed-grade.rst``)
    * - 29
      - The locked testbench's open-items list has the single row ``*``,
        so a restructured loop that raised hold a cycle late could be
@@ -443,7 +443,7 @@ check marked "not run yet" has not produced a result.
        room on this path, and it closed at +15.3 ps after the ECO
        rounds. Forming ``second_released`` beside the queues was kept as
        the next fix.
-     - routed path classes of G3 (``runs/g01-g04-speed-grade.rst``) and
+     - routed path classes of G3 (``runs/g01-g03-speed-grade.rst``) and
        sign-off slack of ``prf_937``
    * - 34
      - The arbiter-to-address class (+64.6 ps placed) leaves out the

@@ -13,7 +13,10 @@ block's settings and its bank-conflict counters.
 
 The chip has eight cores and therefore eight copies of the block. The
 core clock is 800 MHz (1.25 ns) on ASAP7, with routing and the power grid
-limited to M1 to M7.
+limited to M1 to M7. Release 2.0 adds a speed grade of 937.5 MHz
+(1.066 ns) for the chip that pairs the core with LPDDR5X-7500 memory. The
+block keeps its ports, outline, macros and cycle behaviour, and one layout
+is closed at 937.5 MHz and signed off at both clocks (see Speed grades).
 
 Everything seen at the ports and the ring registers, with the cycle
 numbering used below, is defined in the interface document. This
@@ -50,7 +53,9 @@ Pipeline
 
 A request presented in cycle t passes through five registered stages.
 The operand is on the port in cycle t+5, which leaves one cycle of the
-six-cycle limit as timing spare.
+six-cycle limit as timing spare. The stages are the same at both speed
+grades, so every operand and hold leaves in the same cycle at 800 and at
+937.5 MHz.
 
 ======  ======  ==========================================================
 cycle   stage   work
@@ -136,6 +141,12 @@ hold one cycle later.
 Hold is also forced high throughout a core reset and until the core holds
 the ring's settings again (see Register ring).
 
+Whether the head leaves (pop) is decided late in SC, after the merge, the
+forwarding check and the bank's accept limit. The FIFO therefore forms its
+next entries, head copies and hold for both outcomes from its registers and
+the push, and pop only selects between the two. Release 1.1 applied pop
+first and appended the push after it, which put the push logic behind pop.
+
 
 Units
 =====
@@ -144,9 +155,10 @@ Units
 module                 content
 =====================  =====================================================
 ``prf``                top level, ports and instances
-``prf_req_fifo``       request FIFO and hold register of one port
-``prf_sched``          merge, forwarding check, per-bank enqueue, pending
-                       state of every port
+``prf_req_fifo``       request FIFO and hold register of one port, next
+                       state for both pop outcomes
+``prf_sched``          merge, forwarding check, per-bank enqueue with a
+                       binary rank, pending state of every port
 ``prf_bank_queue``     queue of one bank, eligibility, two-grant arbiter,
                        read addresses, crossbar selects, conflict events
 ``prf_bank``           two ``prf_sram_64x64`` copies, write path, bank
@@ -183,10 +195,23 @@ cells) gave these sizes:
 6                  48,637
 =================  ===========
 
-Depth 6 comes nearest the expected 50,000 cells. After the scheduler was
-re-timed, synthesis of the current RTL gives 48,381 cells with 9,313
-registers and 8 ps of estimated slack at SS. The cells and macros cover
-10,738 um2, of which the sixteen macros take 3,745 um2.
+Depth 6 comes nearest the expected 50,000 cells. Synthesis of the 1.1 RTL
+gave 47,780 cells with 9,313 registers and 10,670.3 um2 (macros
+included). The 2.0 RTL gives 48,980 cells with the same registers and
+10,771.9 um2, 101.6 um2 more.
+
+Each bank takes the heads that need an entry in a rotating port order.
+SC counts, for each such head, the heads of the same bank ahead of it in
+that order and sends the count as a 4-bit rank with a request bit
+(``entry_request``, ``entry_rank``). Each queue works out, from its own
+grants of the cycle, how many free slots lie below each slot and whether
+that count is below its accept limit, and writes a slot from the head
+whose rank equals the slot's count. The rank arrives last and meets one
+equality compare. Release 1.1 sent the rank one-hot, which put a decoder
+behind the count.
+
+The pending state of a port (none, one or two reads) is written with
+``queued`` as the last select for the same reason.
 
 
 Memories
@@ -436,14 +461,15 @@ while the synchronized request is high.
 Clock gates are ICG cells behind ``prf_clock_gate``, with the test enable
 on ``scan_en``. The W1 to W5 registers are gated by the writeback valid.
 
-=============  =======  ==================  ======
-clock          period   uncertainty         modes
-                        (setup, hold)
-=============  =======  ==================  ======
-``clk``        1.25 ns  38 ps, 8 ps         func
-``ring_clk``   10 ns    38 ps, 8 ps         func
-both           10 ns    38 ps, 8 ps         shift
-=============  =======  ==================  ======
+=============  ====================  ==================  ======
+clock          period                uncertainty         modes
+                                     (setup, hold)
+=============  ====================  ==================  ======
+``clk``        1.25 ns (800 MHz),    38 ps, 8 ps         func
+               1.066 ns (937.5 MHz)
+``ring_clk``   10 ns                 38 ps, 8 ps         func
+both           10 ns                 38 ps, 8 ps         shift
+=============  ====================  ==================  ======
 
 The table gives the trees as first measured, in the first full layout
 pass, at SS with placement parasitics. That pass ran on the grid before
@@ -531,6 +557,83 @@ ports                  delay (ps)   left inside the block (ps)
 
 The request inputs also feed the hold register, which is set from the
 FIFO count after the incoming request. That path has the 469 ps above.
+
+The figures of this section are those of the 800 MHz grade. The 937.5 MHz
+grade keeps the same derivation at 1.066 ns (see Speed grades).
+
+
+Speed grades
+============
+
+The block is built once. Its layout is closed with the constraints of
+937.5 MHz and signed off twice: by ``signoff/prf_937.toml`` at 1.066 ns
+and by ``signoff/prf.toml`` at the 800 MHz targets, on the same build.
+The flow's ``GRADE`` setting (937 by default) picks the clock file that
+closes the layout, and synthesis runs at 800 MHz in both cases.
+
+=====================  ==========================  ==========================
+item                   800 MHz (``prf``)           937.5 MHz (``prf_937``)
+=====================  ==========================  ==========================
+``clk``                1.25 ns                     1.066 ns
+clock file             ``prf_clocks_800.sdc``      ``prf_clocks_937.sdc``
+modes, shared          ``prf_func.sdc``, ``prf_shift.sdc``
+requests in            680 ps (54.4%)              579.9 ps (54.4%)
+writebacks in          625 ps (50%)                533.0 ps (50%)
+operands out           560 ps (44.8%)              477.6 ps (44.8%)
+hold out               500 ps (40%)                426.4 ps (40%)
+macro power            3.0 mW                      3.52 mW
+=====================  ==========================  ==========================
+
+The core-side budgets keep their share of the period, because the issue
+queue and every other block of the core close to the faster clock as well.
+``prf_func.sdc`` reads the period of ``clk`` and derives the four budgets
+from it, so the same file serves both grades. The ring ports keep 4 ns on
+``ring_clk``, and the shift mode stays at 100 MHz.
+
+Budgets at 937.5 MHz
+--------------------
+
+The derivation of Timing budgets applies unchanged at 1.066 ns:
+
+=======  =============================================  =============  =========
+stage    path                                           formula        logic and
+                                                                       wire (ps)
+=======  =============================================  =============  =========
+SC, AR   the loop of Register to register               (1066 - 38     861
+                                                        - 30 - 10) /
+                                                        1.05 - 80
+AR, W1   to the macro pins through the hold buffers     (1066 - 38     687
+         (150 ps) and the macro's setup (55 ps)         - 55 - 10) /
+                                                        1.05 - 230
+RD       macro read (240 ps with the derate) to the     (1066 - 38     712
+         bank output register                           - 30 - 10 -
+                                                        240) / 1.05
+XB       crossbar into the operand register             as SC, AR      861
+=======  =============================================  =============  =========
+
+=====================  ===========  ============================================
+ports                  delay (ps)   left inside the block (ps)
+=====================  ===========  ============================================
+``req_*``              579.9 in     (1066 - 579.9 - 38 - 30 - 10) / 1.05 = 388.7
+``wb_*``               533.0 in     (1066 - 533.0 - 38 - 30 - 10) / 1.05 = 433.3
+``opnd_*``             477.6 out    (1066 - 477.6 - 38 - 10) / 1.05 - 80 = 434.7
+``hold``               426.4 out    (1066 - 426.4 - 38 - 10) / 1.05 - 80 = 483.4
+=====================  ===========  ============================================
+
+The SC and AR loop loses 175 ps against 800 MHz and stays in one cycle,
+because a stage that moved an operand or a hold to another cycle would
+break cycle-exactness with 1.1. The 1.1 RTL placed at 937.5 MHz missed it
+by up to 92 ps with ideal clocks, and synthesized for 1.066 ns it grew by
+363 um2, which took the starting utilization to 49.5%
+(``runs/g01-g03-speed-grade.rst``). The 2.0 RTL therefore moves the late
+decisions (pop, ``queued`` and the rank) to the last select of the
+registers that they load (see Hold and the request FIFO, and Units), and
+the flow swaps SLVT cells back to LVT by slack after each repair, so that
+the share stays under 25%.
+
+Both grades keep the starting utilization of 48% on the frozen core.
+Repair after placement may upsize, and the final utilization is reported
+in the run records.
 
 
 Power grid
@@ -646,6 +749,31 @@ This leaves about half of the 21 mV for M6, M5, the vias and the rails.
 To keep margin for placement and ECO changes, which moved the drop by
 0.15% between placements of one netlist, the flow's figure must stay at
 or below 2.7%.
+
+At 937.5 MHz the limit stays 3%, and the power grows with the clock. The
+macros draw 16 x 3.52 mW on top of their own view, and the logic, clock
+tree and the macros' own view scale with the clock by 1.066 against 1.25,
+a factor of 1.17. From the 149.1 mW of the S7 sign-off run:
+
+=================================  ==========  ==============
+part                               800 MHz     937.5 MHz
+=================================  ==========  ==============
+macros, added                      48.0 mW     56.3 mW
+macros, own view                   71.7 mW     84.1 mW
+cells, clock tree and ports        29.4 mW     34.1 mW
+total                              149.1 mW    174.5 mW
+current on each rail               213 mA      249 mA
+=================================  ==========  ==============
+
+The drop follows the current, so the grade's figure is about 1.17 times
+the 800 MHz one on the same grid: the sign-off figure of S7 (1.65% on VDD)
+becomes about 1.93%, and the flow's figure of the same grid (2.26% at
+142.1 mW) about 2.65%. That is within 0.05% of the flow's bar, so the grid
+stays as it is and the bar stays 2.7% at the grade's own power for each
+grade. The flow runs its drop analysis at the power of the closing grade
+(``MACRO_POWER_MW`` 3.52 and the workload at 1.066 ns) and fails above
+2.7% on either rail. The 800 MHz figure lies 15% below it on the same
+layout, so the closing grade's bar is the one that binds.
 
 Measured drop
 -------------
@@ -886,14 +1014,16 @@ Limits
 ==================================  ===========================================
 item                                limit
 ==================================  ===========================================
-core clock                          1.25 ns, setup at SS 0.63 V 100 C with 5%
+core clock                          1.25 ns, and 1.066 ns for the 937.5 MHz
+                                    grade, setup at SS 0.63 V 100 C with 5%
                                     variation, hold at SS and FF
 ring clock, shift                   10 ns
 clock uncertainty                   38 ps setup, 8 ps hold
 utilization at placement            48%
 outline                             rectangle, 1.6 : 1
 routing and grid                    M1 to M7, no shape on V7 or above
-static IR drop                      3% per rail with 3 mW per macro
+static IR drop                      3% per rail with 3 mW per macro (3.52 mW
+                                    at 937.5 MHz)
 SLVT cells                          at most 25%
 operand latency without conflict    at most 6 cycles
 throughput, reads spread            12 operands per cycle
@@ -936,7 +1066,11 @@ RTL freeze
 
 The RTL is frozen at commit ``a9109ab`` (the reset synchronizer fix), with
 ``QUEUE_DEPTH`` 6. From then on an RTL change needs a reason from a report,
-a review or a failing test, written in its commit message.
+a review or a failing test, written in its commit message. Release 2.0
+lifted the freeze once, for the restructuring of the SC and AR loop for
+937.5 MHz (commit ``1659a4e``), with the timing report of the placed trial
+as its reason. The 2.0 RTL is equivalent to the 1.1 RTL (``e2c2076``) at
+every port and register, and is frozen again from that commit.
 
 The outline was fixed from the netlist of the frozen RTL, measured by the
 floorplan stage of a clean build:
