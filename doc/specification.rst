@@ -576,7 +576,8 @@ item                   800 MHz (``prf``)           937.5 MHz (``prf_937``)
 =====================  ==========================  ==========================
 ``clk``                1.25 ns                     1.066 ns
 clock file             ``prf_clocks_800.sdc``      ``prf_clocks_937.sdc``
-modes, shared          ``prf_func.sdc``, ``prf_shift.sdc``
+mode files             ``prf_func.sdc``,           the same
+                       ``prf_shift.sdc``
 requests in            680 ps (54.4%)              579.9 ps (54.4%)
 writebacks in          625 ps (50%)                533.0 ps (50%)
 operands out           560 ps (44.8%)              477.6 ps (44.8%)
