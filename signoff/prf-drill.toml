@@ -10,6 +10,10 @@ synth = "build/eco/drill/synth/prf.v"
 def = "build/eco/drill/pnr/final.def"
 gds = "build/eco/drill/pnr/final.gds"
 
+# The workload runs in the functional mode, which follows shift in the list of modes.
+[power]
+mode = "func"
+
 # METAL-ONLY CHANGE
 # Every cell of the base stays where it was, fill included. Only wires and connections change.
 [frozen]

@@ -14,6 +14,10 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # POWER
+# The workload runs in the functional mode, which follows shift in the list of modes.
+[power]
+mode = "func"
+
 # The bump feed points are in signoff/prf.bumps.toml, which flow/pdn.tcl writes: each bump
 # feeds every M7 strap of its landing window where an M6 strap of its net crosses it.
 [[rebuilt]]
