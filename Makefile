@@ -43,12 +43,18 @@ placed-sims: place
 # metal-only ECO on that database with its own checks and sign-off. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, and --release applies the release bars.
 # The views are made before the run, which compares the published ones with them.
-# One layout, signed off at both grades, then the own checks and the drill
+# One layout, signed off at both grades side by side, then the own checks and the drill.
+# Each grade's report is printed once its run ends.
+SIGNOFF_JOBS ?= 7
 signoff: final
 	$(MAKE) views
 	status=0; \
-	signoff run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf_$(GRADE) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf_$(GRADE) \
+		> $(BUILD)/signoff_prf_$(GRADE).log 2>&1 & grade=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf \
+		> $(BUILD)/signoff_prf.log 2>&1 & base=$$!; \
+	wait $$grade || status=1; cat $(BUILD)/signoff_prf_$(GRADE).log; \
+	wait $$base || status=1; cat $(BUILD)/signoff_prf.log; \
 	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
 	$(MAKE) lockstep equivalence-release || status=1; \
 	$(MAKE) signoff-eco ECO=eco/drill || status=1; \
