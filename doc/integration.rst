@@ -10,6 +10,12 @@ document, and its construction in the specification.
 The block is built with ``QUEUE_DEPTH`` 6, so the ring's DEPTH register
 resets to 6 and clamps written limits to 1 to 6.
 
+Release 2.0 serves two speed grades with one layout: 800 MHz and
+937.5 MHz, the clock of a chip whose core runs 1:1 with LPDDR5X-7500. The
+ports, the outline, the pins, the cycle behaviour and the views are the
+same for both. Only the constraints that the chip applies differ (Pins,
+Clocks and Hand-off constraints below).
+
 
 Outline
 =======
@@ -53,21 +59,23 @@ from west to east.
 Each input must be driven by a ``BUFx2_ASAP7_75t_L`` or stronger, and each
 output sees no more than 4 fF.
 
-=======================================  ============  =====================
-ports                                    clock         budget outside
-=======================================  ============  =====================
-``req_valid``, ``req_tag``               ``clk``       680 ps in
-``hold``                                 ``clk``       500 ps out
-``wb_valid``, ``wb_tag``, ``wb_data``    ``clk``       625 ps in
-``opnd_valid``, ``opnd_tag``,            ``clk``       560 ps out
+=======================================  ============  ===========  ===========
+ports                                    clock         800 MHz      937.5 MHz
+=======================================  ============  ===========  ===========
+``req_valid``, ``req_tag``               ``clk``       680 ps in    579.9 ps in
+``hold``                                 ``clk``       500 ps out   426.4 ps out
+``wb_valid``, ``wb_tag``, ``wb_data``    ``clk``       625 ps in    533.0 ps in
+``opnd_valid``, ``opnd_tag``,            ``clk``       560 ps out   477.6 ps out
 ``opnd_data``
-``ring_in_valid``, ``ring_in_data``      ``ring_clk``  4 ns in
-``ring_out_valid``, ``ring_out_data``    ``ring_clk``  4 ns out
-=======================================  ============  =====================
+``ring_in_valid``, ``ring_in_data``      ``ring_clk``  4 ns in      4 ns in
+``ring_out_valid``, ``ring_out_data``    ``ring_clk``  4 ns out     4 ns out
+=======================================  ============  ===========  ===========
 
 A budget is the delay outside the block, counted from the mean clock
-arrival at the block's registers. Minimum input and output delays are
-0 ps. The clock uncertainty is 38 ps for setup and 8 ps for hold.
+arrival at the block's registers. The core-side budgets are the same
+share of the period at both grades (54.4, 40, 50 and 44.8%). Minimum
+input and output delays are 0 ps. The clock uncertainty is 38 ps for setup
+and 8 ps for hold at both grades.
 
 
 Clocks
@@ -76,13 +84,15 @@ Clocks
 =================  =========  ================================================
 signal             rate       use
 =================  =========  ================================================
-``clk``            800 MHz    core clock, run 1:1 with the LPDDR5 command
-                              clock
+``clk``            800 MHz    core clock, run 1:1 with the memory's
+                   or         command clock (LPDDR5, or LPDDR5X-7500 at
+                   937.5 MHz  937.5 MHz)
 ``ring_clk``       100 MHz    ring clock, asynchronous to ``clk``
 =================  =========  ================================================
 
 Each clock has its own tree inside the block. We read its insertion delay
-from the views built from the layout of run S7. The mean arrival at the
+from the views built from the 2.0 layout (run S8), which is the same for
+both grades. The mean arrival at the
 registers is the figure that the port budgets count from. It is timed with
 the ``func`` constraints, whose driving cell (``BUFx2_ASAP7_75t_L``) stands
 in front of the clock port too, and it includes the 5% derates. The
@@ -94,19 +104,19 @@ sign-off gives it at TT. All figures are rising edges.
 ============  ======  ============  ==============  ==============
 clock         corner  mean arrival  model, least    model, most
 ============  ======  ============  ==============  ==============
-``clk``       SS      260.2 ps      228.6 ps        296.5 ps
-``clk``       TT      197.7 ps      170.8 ps        224.4 ps
-``clk``       FF      162.6 ps      136.9 ps        183.6 ps
-``ring_clk``  SS      85.6 ps       63.5 ps         77.2 ps
-``ring_clk``  TT      63.8 ps       48.5 ps         58.5 ps
-``ring_clk``  FF      51.3 ps       39.5 ps         47.8 ps
+``clk``       SS      245.9 ps      214.4 ps        269.3 ps
+``clk``       TT      TT_CLK        158.3 ps        200.5 ps
+``clk``       FF      148.5 ps      126.9 ps        162.6 ps
+``ring_clk``  SS      93.6 ps       65.6 ps         77.0 ps
+``ring_clk``  TT      TT_RING       50.5 ps         59.3 ps
+``ring_clk``  FF      55.3 ps       41.8 ps         49.4 ps
 ============  ======  ============  ==============  ==============
 
 The mean of ``ring_clk`` lies above the model's latest arc because it is
 taken behind the driving cell, which adds its own delay and a slower edge
 into the root buffer (about 13 ps at SS on ``ring_clk``, whose pin carries
 more load than ``clk``'s). Behind the same driver the model's arcs are
-76.6 to 92.8 ps at SS, and the mean lies inside them, as it does at every
+85.7 to 100.2 ps at SS, and the mean lies inside them, as it does at every
 corner and for both clocks. The read-back compares the arcs with the block
 both ways (Liberty read-back below). A chip tree that drives the clock pins
 more sharply than the hand-off driver sees the earlier arrivals of the
@@ -262,8 +272,9 @@ netlist           ``prf.v``,              routed netlist without fill cells,   9
                   ``prf_pg.v``            without and with supply              11.1 MB
                                           connections
 SPEF              ``prf.spef``            extracted parasitics                 210 MB
-SDC               ``prf_func.sdc``,       constraints by mode, with port       4 kB
-                  ``prf_shift.sdc``       delays as numbers                    each
+SDC               ``prf_func_800.sdc``,   constraints by mode and grade, with  6 kB
+                  ``prf_func_937.sdc``,   port delays as numbers               each
+                  ``prf_shift.sdc``
 ================  ======================  ===================================  ========
 
 The Liberty corners are those of the kit's libraries: SS at 0.63 V and
@@ -273,6 +284,14 @@ set of extraction rules, and sign-off extracts once for all three corners,
 so there is one SPEF. It is extracted from the routed DEF with the same
 rules model and via resistances as at sign-off, and on the S5 layout its
 contents from the name map on equal each of sign-off's three SPEF files.
+
+One set of views serves both grades. The layout is the same, and a timing
+model holds only the block's own arcs: delays and checks at the ports and
+the clock tree latencies, which do not depend on the clock's period. The
+SS model written from the 800 MHz constraints of the G3 layout is
+byte-equal to the one written from the 937.5 MHz constraints. The chip
+takes the grade's period and budgets from its own constraints, with the
+block's hand-off file of that grade beside them.
 
 Each timing model is written from the ``func`` constraints without the
 driving cells, because a driver named from the slow library would be
@@ -291,15 +310,17 @@ timing must follow:
 Hand-off constraints
 ====================
 
-The block's own SDC finds the mean clock arrival with a procedure of the
-sign-off installation, so the hand-off SDC gives the port delays as
-numbers instead. Each is the budget moved by the mean clock arrival at the
+There is one hand-off file for each grade's ``func`` mode
+(``prf_func_800.sdc`` and ``prf_func_937.sdc``) and one for ``shift``,
+which is the same at both grades. The block's own SDC finds the mean clock
+arrival with a procedure of the sign-off installation, so the hand-off SDC
+gives the port delays as numbers instead. Each is the budget moved by the mean clock arrival at the
 block's registers on the final layout, after the clock tree: added for
 inputs, subtracted for outputs. The ``-max`` delays use the arrival at SS
 and the ``-min`` delays the arrival at FF (table above), because setup is
 signed off at SS and FF has the least latency. For example, the request
-ports get ``-max`` 680 + 260.2 = 940.2 ps and ``-min`` 0 + 162.6 ps on the
-layout of S7. The mean counts from the input of the driving cell that the
+ports get ``-max`` 579.9 + 245.9 = 825.8 ps at 937.5 MHz (680 + 245.9 =
+925.9 ps at 800 MHz) and ``-min`` 0 + 148.5 ps on the 2.0 layout. The mean counts from the input of the driving cell that the
 ``func`` constraints put on the clock port, not from the pin. The
 rest of each mode's file, exceptions and their reasons included, is
 copied unchanged, and ``set_propagated_clock`` is added.

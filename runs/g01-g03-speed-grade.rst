@@ -35,24 +35,24 @@ Worst path by class
 Slack in ps. The logic and wire shares are the cell and net arcs of the
 worst path of the class.
 
-==================================  ======  ======  =============  ======  ======  =============
-class                               G1      G2      G2 logic /     G3      G3      G3 routed
-                                    placed  placed  wire           placed  routed  logic / wire
-==================================  ======  ======  =============  ======  ======  =============
-SC-AR: into bank queues             -94.4   -58.3   966.1 / 73.5   -54.6   +15.3   878.7 / 59.0
-SC-AR: into pending state           -18.4   -50.8   998.7 / 50.1   -22.1   +18.0   894.1 / 52.7
-SC-AR: into request FIFOs           -56.5   -91.9   986.6 / 64.5   -37.9   +7.2    900.2 / 56.9
-SC-AR: into hold registers          -33.7   -42.7   959.0 / 79.9   -26.5   +9.9    909.4 / 57.0
-AR: grant into crossbar selects     +99.3   +0.6    948.3 / 39.3   +107.9  +68.2   858.4 / 66.1
-AR: arbiter to macro read address   +150.6  +64.6   857.3 / 56.0   +257.3  +164.6  739.6 / 71.7
-RD: macro read to bank output       +610.4  +653.2  239.8 / 92.5   +626.6  +398.0  239.8 / 310.4
-XB: crossbar to operand register    +306.0  +371.3  589.6 / 30.0   +298.8  +272.7  683.2 / 25.1
-W1: writeback to macro write pins   +459.1  +485.0  309.3 / 183.7  +493.0  +414.9  327.4 / 219.6
-port: requests in                   +4.5    +2.6    341.8 / 26.0   -38.0   +21.3   350.8 / 3.6
-port: writebacks in                 +202.6  +169.7  184.3 / 44.8   +169.9  +105.2  282.3 / 16.4
-port: operands out                  +361.0  +365.2  181.0 / 4.2    +364.8  +310.6  198.1 / 1.8
-port: hold out                      +202.8  +202.8  372.7 / 26.0   +225.8  +229.5  330.1 / 17.0
-==================================  ======  ======  =============  ======  ======  =============
+==================================  ======  ======  =============  ======  ======  ======  =============
+class                               G1      G2      G2 logic /     G2      G3      G3      G3 routed
+                                    placed  placed  wire           routed  placed  routed  logic / wire
+==================================  ======  ======  =============  ======  ======  ======  =============
+SC-AR: into bank queues             -94.4   -58.3   966.1 / 73.5   -20.2   -54.6   +15.3   878.7 / 59.0
+SC-AR: into pending state           -18.4   -50.8   998.7 / 50.1   -0.4    -22.1   +18.0   894.1 / 52.7
+SC-AR: into request FIFOs           -56.5   -91.9   986.6 / 64.5   -10.2   -37.9   +7.2    900.2 / 56.9
+SC-AR: into hold registers          -33.7   -42.7   959.0 / 79.9   -6.5    -26.5   +9.9    909.4 / 57.0
+AR: grant into crossbar selects     +99.3   +0.6    948.3 / 39.3   +41.9   +107.9  +68.2   858.4 / 66.1
+AR: arbiter to macro read address   +150.6  +64.6   857.3 / 56.0   +63.5   +257.3  +164.6  739.6 / 71.7
+RD: macro read to bank output       +610.4  +653.2  239.8 / 92.5   +297.6  +626.6  +398.0  239.8 / 310.4
+XB: crossbar to operand register    +306.0  +371.3  589.6 / 30.0   +270.3  +298.8  +272.7  683.2 / 25.1
+W1: writeback to macro write pins   +459.1  +485.0  309.3 / 183.7  +388.6  +493.0  +414.9  327.4 / 219.6
+port: requests in                   +4.5    +2.6    341.8 / 26.0   -0.6    -38.0   +21.3   350.8 / 3.6
+port: writebacks in                 +202.6  +169.7  184.3 / 44.8   +55.3   +169.9  +105.2  282.3 / 16.4
+port: operands out                  +361.0  +365.2  181.0 / 4.2    +292.7  +364.8  +310.6  198.1 / 1.8
+port: hold out                      +210.3  +202.8  372.7 / 26.0   +184.7  +225.8  +229.5  330.1 / 17.0
+==================================  ======  ======  =============  ======  ======  ======  =============
 
 Only the four SC-AR classes miss at placement, and their paths are nearly
 all logic: 40 to 80 ps of the 1,040 ps are wire. The worst path of G2 runs
@@ -89,25 +89,30 @@ The path into the bank queues is not shortened by these changes. It kept
 from +2.6 to -38.0 ps at placement, because the push now feeds both
 outcomes, and it closed by repair as well.
 
-Closure of G3
--------------
+Closure of G2 and G3
+--------------------
 
-G3 ran the whole flow in the project's checkout (``make final``, 8
-threads). After each repair the flow swaps SLVT cells back to LVT by slack
-(``flow/vt_recover.tcl``) down to a 24% target.
+G2 and G3 ran the whole flow (``make final``), G3 in the project's
+checkout with 8 threads and G2 in a separate build with 3. After each
+repair the flow swaps SLVT cells back to LVT by slack
+(``flow/vt_recover.tcl``) down to a 24% target. Setup in ps and ns, hold
+in ps, the worse of SS and FF.
 
-===============================  ==========  ==========  ========  =========
-stage                            setup WNS   setup TNS   hold      SLVT
-===============================  ==========  ==========  ========  =========
-clock tree, before repair        -104.6 ps   -61.2 ns    -148.0    -
-clock tree, after repair         +8.2 ps     0           +14.2     24.00%
-global route, before repair      -146.1 ps   -71.2 ns    -6.3      -
-global route, after repair       -91.5 ps    -85.4 ns    +15.0     24.00%
-detailed route                   -24.4 ps    -0.2 ns     +12.1     -
-ECO, three rounds and recovery   +7.2 ps     0           +12.1     23.94%
-===============================  ==========  ==========  ========  =========
+==============================  =================  =================  ======  =================  =================  ======
+stage                           G2 setup WNS, TNS  G2 hold, SLVT      G2      G3 setup WNS, TNS  G3 hold, SLVT      G3
+                                                                      DRC                                           DRC
+==============================  =================  =================  ======  =================  =================  ======
+clock tree, before repair       -123.2, -68.0      -147.4                     -104.6, -61.2      -148.0
+clock tree, after repair        +8.2, 0            +14.6, 24.00%              +8.2, 0            +14.2, 24.00%
+global route, before repair     -276.4, -171.1     -14.7                      -146.1, -71.2      -6.3
+global route, after repair      -96.3, -67.9       +14.1, 24.00%              -91.5, -85.4       +15.0, 24.00%
+detailed route                  -50.2, -9.1        +9.2               0       -24.4, -0.2        +12.1              0
+ECO, three rounds, recovery     -20.2, -1.1        +14.7, 23.67%              +7.2, 0            +12.1, 23.94%
+==============================  =================  =================  ======  =================  =================  ======
 
-Hold is the worse of SS and FF. Detailed routing ended with no violation.
+The 1.1 RTL (G2) ends 20.2 ps short at SS after the ECO rounds, on the
+same four SC-AR classes and the requests' input port (table above), with
+1.1 ns of TNS. The 2.0 RTL (G3) closes with 7.2 ps to spare. Detailed routing ended with no violation.
 The final design has 70,330 logic cells, 1,927 hold buffers from the tree
 and ECO stages, and 13,446 um2 of cells and macros, a final utilization
 of 56%. The floorplan check passes on the placed design (start utilization
@@ -122,8 +127,7 @@ What went unchecked
 
 - The class figures are the flow's own timer. Sign-off's figures for the
   same layout are in the S8 record.
-- G1 and G2 were judged at placement only. G1's figures come from its
-  placement before its floorplan check failed, which the flow does not
-  stop on.
+- G1 was judged at placement only. Its figures come from its placement,
+  since the flow reports the start utilization but does not stop on it.
 - The logic and wire shares split the path by arc type only. A buffer that
   repair added for a long wire counts as logic.
