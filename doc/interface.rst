@@ -28,7 +28,12 @@ Vectors are packed. Port p of ``req_tag`` and ``opnd_tag`` is bits
 w of ``wb_tag`` and ``wb_data`` is bits 9w+8 to 9w and 64w+63 to 64w. The
 budget is the external input or output delay in the ``func`` mode,
 counted from the mean clock arrival at the port registers. Every input is
-driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF. The
+budgets in the table are those of 800 MHz. At 937.5 MHz the ``clk`` ports
+keep the same share of the 1.066 ns period: 579.9 ps for ``req_*``,
+533.0 ps for ``wb_*``, 477.6 ps for ``opnd_*`` and 426.4 ps for ``hold``.
+The ring ports keep 4 ns, and the cycle behaviour below is the same at
+both clocks.
 
 ===================  =====  ===  ============  =====  ======  ================================
 port                 width  dir  clock         edge   budget  meaning
@@ -46,7 +51,7 @@ port                 width  dir  clock         edge   budget  meaning
 ``ring_in_data``     40     in   ``ring_clk``  west   4 ns    ring word
 ``ring_out_valid``   1      out  ``ring_clk``  west   4 ns    ring word present
 ``ring_out_data``    40     out  ``ring_clk``  west   4 ns    ring word
-``clk``              1      in   \-            west   \-      core clock, 800 MHz
+``clk``              1      in   \-            west   \-      core clock, 800 or 937.5 MHz
 ``rst_n``            1      in   async         west   \-      core reset, active low
 ``ring_clk``         1      in   \-            west   \-      ring clock, 100 MHz
 ``ring_rst_n``       1      in   async         west   \-      ring reset, active low
