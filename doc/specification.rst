@@ -1005,8 +1005,13 @@ shape on V7, M8, V8, M9 or V9, and it passes on the GDS of the first full
 layout pass.
 
 Cells of the LVT and SLVT libraries may be used. SLVT cells may make up
-at most 25% of the cells. Synthesis uses RVT and LVT cells only, and
-placement repair brings the SLVT share to about 11%.
+at most 25% of the cells. Synthesis uses RVT and LVT cells only. Repair
+then swaps cells to SLVT wherever a path fails, which at 937.5 MHz took
+the share past 25% after global routing. After each repair the flow
+therefore swaps the SLVT cells with the most setup slack back to LVT, in
+batches, until 24% of the cells are SLVT, and stops where a cell has less
+slack than its stage's margin (``flow/vt_recover.tcl``). The 2.0 layout
+has 17.3% at placement and 23.9% in the final DEF.
 
 
 Limits
