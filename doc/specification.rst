@@ -796,6 +796,9 @@ windows, no dense rows                 142.1 mW  2.70%            1.97%
 windows, no dense rows, edge bundles   142.1 mW  2.26%            1.97%
 (sign-off, routed S5)                  148.8 mW  1.60% (11.2 mV)  1.36% (9.5 mV)
 (sign-off, routed S7, spare cells)     149.1 mW  1.65% (11.6 mV)  1.36% (9.5 mV)
+2.0, flow at 937.5 MHz, placed G3      166.4 mW  2.64%            2.31%
+(sign-off, routed S8, 937.5 MHz)       173.2 mW  1.84% (12.9 mV)  1.58% (11.0 mV)
+(sign-off, routed S8, 800 MHz)         148.1 mW  1.57% (11.0 mV)  1.35% (9.4 mV)
 =====================================  ========  ===============  ===============
 
 On the routed layout of S2 the flow's figure lies within 0.13% of
@@ -806,7 +809,10 @@ are cut and no midway bundle lies further out. The edge bundles bring VDD
 back to 2.26%, 0.44% under the 2.7% that the budget keeps as the flow's
 bar. Sign-off read 1.60% and 1.36% on the routed layout of S5, which the
 release run repeated (``runs/s05-landing-windows-signoff.rst``), and 1.65%
-and 1.36% on S7, the first layout with spare cells. The gap to
+and 1.36% on S7, the first layout with spare cells. On the 2.0 layout the
+flow reads 2.64% at the 937.5 MHz grade's power, under its bar of 2.7%,
+and sign-off 1.84% (``doc/ir_report.rst``), close to the 1.93% that Drop
+budget projected from S7. The gap to
 the flow's figure is larger than on the S2 grid; the flow's analysis runs
 on the placed design without the clock tree and with other activity, and
 its cause was not separated further.
