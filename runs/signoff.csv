@@ -4,20 +4,20 @@ prf,bench_cycles,1509
 prf,bench_operands_per_cycle,12
 prf,bench_workload_end_ns,1874.38
 prf,bench_workload_start_ns,374.375
-prf,cell_area_um2,9457.21
+prf,cell_area_um2,9552.06
 prf,core_area_um2,23803.6
 prf,die_area_um2,24493.5
 prf,die_aspect,1.59477
-prf,excepted_endpoints,2068
-prf,exceptions,20
-prf,hold_slack_ns,0.014863
+prf,excepted_endpoints,2074
+prf,exceptions,22
+prf,hold_slack_ns,0.011927
 prf,max_delays_ns,1.25
-prf,period_ns,1.25
-prf,power_mw,149.105
-prf,setup_slack_ns,0.031954
-prf,synth_cells,47764
+prf,period_ns,10
+prf,power_mw,148.067
+prf,setup_slack_ns,0.104209
+prf,synth_cells,48964
 prf,timed_endpoints,41698
-prf,wire_length_um,908509
+prf,wire_length_um,807629
 prf-drill,bench_conflict_free_latency,5
 prf-drill,bench_cycles,1509
 prf-drill,bench_operands_per_cycle,12
@@ -37,3 +37,22 @@ prf-drill,setup_slack_ns,0.031954
 prf-drill,synth_cells,48396
 prf-drill,timed_endpoints,41698
 prf-drill,wire_length_um,908726
+prf_937,bench_conflict_free_latency,5
+prf_937,bench_cycles,1520
+prf_937,bench_operands_per_cycle,12
+prf_937,bench_workload_end_ns,1610.19
+prf_937,bench_workload_start_ns,330.993
+prf_937,cell_area_um2,9552.06
+prf_937,core_area_um2,23803.6
+prf_937,die_area_um2,24493.5
+prf_937,die_aspect,1.59477
+prf_937,excepted_endpoints,2074
+prf_937,exceptions,22
+prf_937,hold_slack_ns,0.011927
+prf_937,max_delays_ns,2.316
+prf_937,period_ns,10
+prf_937,power_mw,173.232
+prf_937,setup_slack_ns,0.007358
+prf_937,synth_cells,48964
+prf_937,timed_endpoints,41698
+prf_937,wire_length_um,807629
