@@ -105,10 +105,10 @@ sign-off gives it at TT. All figures are rising edges.
 clock         corner  mean arrival  model, least    model, most
 ============  ======  ============  ==============  ==============
 ``clk``       SS      245.9 ps      214.4 ps        269.3 ps
-``clk``       TT      TT_CLK        158.3 ps        200.5 ps
+``clk``       TT      183.5 ps       158.3 ps        200.5 ps
 ``clk``       FF      148.5 ps      126.9 ps        162.6 ps
 ``ring_clk``  SS      93.6 ps       65.6 ps         77.0 ps
-``ring_clk``  TT      TT_RING       50.5 ps         59.3 ps
+``ring_clk``  TT      69.0 ps        50.5 ps         59.3 ps
 ``ring_clk``  FF      55.3 ps       41.8 ps         49.4 ps
 ============  ======  ============  ==============  ==============
 
@@ -198,30 +198,32 @@ grid). The LEF's supply pins are these straps, clipped to the windows.
 =====  =====  ======  ============================  ==========  =========
 x um   y um   rail    window (x, y in um)           current mA  drop mV
 =====  =====  ======  ============================  ==========  =========
-20     20     VDD     8 to 32, 8 to 32              21.0        9.9
-60     20     VSS     48 to 72, 8 to 32             22.3        9.4
-100    20     VDD     88 to 112, 8 to 32            21.6        10.3
-140    20     VSS     128 to 152, 8 to 32           22.7        9.5
-180    20     VDD     168 to 192, 8 to 32           20.6        9.8
-20     60     VSS     8 to 32, 48 to 72             40.4        8.4
-60     60     VDD     48 to 72, 48 to 72            41.9        10.6
-100    60     VSS     88 to 112, 48 to 72           43.7        8.7
-140    60     VDD     128 to 152, 48 to 72          43.7        11.6
-180    60     VSS     168 to 192, 48 to 72          38.2        9.5
-20     100    VDD     8 to 32, 88 to 112            21.0        9.2
-60     100    VSS     48 to 72, 88 to 112           22.0        7.4
-100    100    VDD     88 to 112, 88 to 112          22.4        9.3
-140    100    VSS     128 to 152, 88 to 112         23.7        8.5
-180    100    VDD     168 to 192, 88 to 112         20.8        9.1
+20     20     VDD     8 to 32, 8 to 32              23.7        11.5
+60     20     VSS     48 to 72, 8 to 32             25.9        11.0
+100    20     VDD     88 to 112, 8 to 32            25.2        12.1
+140    20     VSS     128 to 152, 8 to 32           26.0        11.0
+180    20     VDD     168 to 192, 8 to 32           23.6        11.4
+20     60     VSS     8 to 32, 48 to 72             46.6        9.9
+60     60     VDD     48 to 72, 48 to 72            49.5        12.3
+100    60     VSS     88 to 112, 48 to 72           51.5        10.2
+140    60     VDD     128 to 152, 48 to 72          50.9        12.9
+180    60     VSS     168 to 192, 48 to 72          44.1        11.0
+20     100    VDD     8 to 32, 88 to 112            24.4        10.3
+60     100    VSS     48 to 72, 88 to 112           26.1        9.1
+100    100    VDD     88 to 112, 88 to 112          26.2        10.9
+140    100    VSS     128 to 152, 88 to 112         27.4        10.0
+180    100    VDD     168 to 192, 88 to 112         23.9        10.0
 =====  =====  ======  ============================  ==========  =========
 
 The current and drop of each site come from the sign-off drop analysis of
-run S7 at 149.1 mW (``doc/ir_report.rst``): the current is what leaves the
-window's M7, and the drop is the worst of the rail's cell and macro pins
-that lie nearer to the site than to any other site of the rail. The worst
-drop is 11.6 mV (1.65%) on VDD and 9.5 mV (1.36%) on VSS, against 21 mV.
-Both rest on the macro's typical-only view and are estimates. The sites of
-the middle row carry about twice the current of the outer rows.
+the 937.5 MHz grade in run S8, at 173.2 mW with 3.52 mW added to each
+macro (``doc/ir_report.rst``): the current is what leaves the window's M7,
+and the drop is the worst of the rail's cell and macro pins that lie nearer
+to the site than to any other site of the rail. The worst drop is 12.9 mV
+(1.84%) on VDD and 11.0 mV (1.58%) on VSS, against 21 mV. At 800 MHz the
+same layout draws 148.1 mW and drops 1.57% and 1.35%. Both rest on the
+macro's typical-only view and are estimates. The sites of the middle row
+carry about twice the current of the outer rows.
 
 The windows follow the specification's 24 um square. The views take them
 from ``windows.csv``, which the power grid step writes.
@@ -233,10 +235,10 @@ over the block.
 =========  =======================  ===========================================
 mode       power                    source
 =========  =======================  ===========================================
-``func``   149.1 mW                 sign-off of S7 at TT, workload activity,
-                                    3 mW added per macro
-``shift``  68.8 mW                  sign-off on the shift workload at TT,
-                                    alternating pattern, 3 mW per macro
+``func``   173.2 mW at 937.5 MHz,   sign-off of S8 at TT, workload activity,
+           148.1 mW at 800 MHz      3.52 or 3 mW added per macro
+``shift``  73.0 mW                  sign-off on the shift workload at TT,
+                                    random fill, 3.52 mW per macro
                                     (``doc/ir_shift.rst``)
 =========  =======================  ===========================================
 
@@ -430,11 +432,14 @@ touches a port path; the LEF does not change.
 Not checked
 ===========
 
-* The views were built from the layout of run S7, which ended
-  ``SIGNOFF PASS``; ``rebuilt`` proved the committed LEF and Liberty equal
-  to the ones rebuilt from it.
+* The views were built from the layout of run S8. ``rebuilt`` proved the
+  committed LEF and Liberty equal to the ones rebuilt from it, in both
+  grades' runs.
+* One set of views for both grades rests on the SS model, which was
+  written from both grades' constraints and compared. The TT and FF
+  models were written from the 937.5 MHz constraints only.
 * The ``shift`` mode's power and drop were measured with the macros at
-  the functional allowance of 3 mW each. Capture cycles, at-speed test
+  the functional allowance of the faster grade, 3.52 mW each. Capture cycles, at-speed test
   and dynamic drop were not analysed.
 * The macro's timing and power come from a typical-only view, so the
   block's internal margins, its power and its drop figures are estimates.
