@@ -237,8 +237,8 @@ mode       power                    source
 =========  =======================  ===========================================
 ``func``   173.2 mW at 937.5 MHz,   sign-off of S8 at TT, workload activity,
            148.1 mW at 800 MHz      3.52 or 3 mW added per macro
-``shift``  73.0 mW                  sign-off on the shift workload at TT,
-                                    random fill, 3.52 mW per macro
+``shift``  76.8 mW                  sign-off on the shift workload at TT,
+                                    alternating pattern, 3.52 mW per macro
                                     (``doc/ir_shift.rst``)
 =========  =======================  ===========================================
 

@@ -63,6 +63,24 @@ of the functional workload's 149.1 mW, and the drop is less than half of the fun
 (11.6 mV on VDD, 9.5 mV on VSS). The alternating pattern adds only 4 mW to random fill,
 because the macro allowance dominates.
 
+Release 2.0
+~~~~~~~~~~~
+
+On the 2.0 layout (run S8) the macros carry the 937.5 MHz grade's allowance of 3.52 mW each,
+as ``signoff/prf-shift.toml`` now includes that grade's limits. ``make shift-power`` in the
+project's checkout, on a build byte-equal to S8's, gave (the alternating pattern in a run of
+its own, ``SHIFT_PATTERNS=alternating``):
+
+===========  =====  ==============  ==============
+pattern      mW     VDD drop        VSS drop
+===========  =====  ==============  ==============
+random       73.0   5.67 mV, 0.81%  5.09 mV, 0.73%
+alternating  76.8   5.77 mV, 0.82%  5.16 mV, 0.74%
+===========  =====  ==============  ==============
+
+The worst pins are on the first copies of banks 3 (VDD) and 2 (VSS) for both patterns. The 8.2 mW over SH1's
+random figure is the added allowance (16 x 0.52 mW) with the cells of the 2.0 layout.
+
 Cross-check
 ~~~~~------
 
