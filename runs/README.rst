@@ -5,7 +5,8 @@ One row per run that decided something. Timing is setup WNS and TNS at SS and th
 worst hold of SS and FF, from the flow's own timer unless the stage says sign-off.
 Overflow is the global route's count against capacity with a 0.25 adjustment (see
 ``r01-r05-first-full-pass.rst`` for why it is not a gate). Area is cells and
-macros. The record of each run is in the file named in the last column.
+macros. The record of each run is in the file named in the last column. From G1 on,
+timing is at 937.5 MHz; the 800 MHz figures of the same layout are in the S8 record.
 
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
 run    stage reached           WNS ps    TNS ps   hold ps   overflow  DRC    area um2         record
@@ -33,4 +34,9 @@ D1     drill, metal-only ECO   +31.4     0        +14.9     -         0      13,
 D2     drill, sign-off         +32.0     0        +14.9     -         0      13,202           d01-d02-drill.rst
 SH1    shift power, sign-off   -         -        -         -         -      not counted      sh1-shift-power.rst
 1.1    release run on S7       +32.0     0        +14.9     -         0      13,202           release-1.1.rst
+G1     placement, 937.5 MHz    -94.4     -        not run   -         -      11,033 synth.    g01-g03-speed-grade.rst
+G2     ECO, 937.5 MHz          -20.2     -1,090   +14.7     not read  0      not counted      g01-g03-speed-grade.rst
+G3     ECO, 937.5 MHz          +7.2      0        +12.1     6,104     0      13,446           g01-g03-speed-grade.rst
+S8     sign-off, clean build   +7.4      0        +11.9     6,104     0      13,297           s08-release-2.0.rst
+2.0    release runs on S8      +7.4      0        +11.9     -         0      13,297           s08-release-2.0.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
