@@ -1,6 +1,8 @@
 BUILD ?= build
 JOBS ?= 12
 SIGNOFF_FLAGS ?=
+# The drill is never released: by default it takes the grades' flags without --release.
+ECO_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 SIGNOFF_CONFIG := signoff/prf.toml
 GRADE_CONFIG := signoff/prf_937.toml
 # The installed flow's home, where the kit's platform files lie. The machine's environment
@@ -41,7 +43,8 @@ placed-sims: place
 # FULL SIGN-OFF
 # The sign-off command first, then the own checks on the same database, then the drill's
 # metal-only ECO on that database with its own checks and sign-off. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv, and --release applies the release bars.
+# renews runs/signoff.csv, and --release applies the release bars to both grades. The drill's
+# sign-off takes ECO_SIGNOFF_FLAGS (for a release run: ECO_SIGNOFF_FLAGS=--record).
 # The views are made before the run, which compares the published ones with them.
 # One layout, signed off at both grades side by side, then the own checks and the drill.
 # Each grade's report is printed once its run ends.
@@ -57,7 +60,7 @@ signoff: final
 	wait $$base || status=1; cat $(BUILD)/signoff_prf.log; \
 	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
 	$(MAKE) lockstep equivalence-release || status=1; \
-	$(MAKE) signoff-eco ECO=eco/drill || status=1; \
+	$(MAKE) signoff-eco ECO=eco/drill SIGNOFF_FLAGS='$(ECO_SIGNOFF_FLAGS)' || status=1; \
 	exit $$status
 
 clean:

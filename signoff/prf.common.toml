@@ -3,8 +3,9 @@
 # budgets, is in the grade's part (signoff/prf.func_800.toml or signoff/prf.func_937.toml).
 
 # The timing audit of the shift mode at SS ran past the 60 minutes of the default time-out on
-# the 2.0 layout, with the two grades judged side by side. Twice the time-out lets it finish.
-patience = 2
+# the 2.0 layout, with the two grades judged side by side, and took up to 102 minutes with twice
+# the time-out (run S8 and its reruns). Three times the time-out leaves room for the load.
+patience = 3
 
 # REDUCED STACK
 # The technology LEF without M8, M9 and their cuts is built by flow/tech/make_tech.tcl.
