@@ -19,24 +19,24 @@ prf,synth_cells,48964
 prf,timed_endpoints,41698
 prf,wire_length_um,807629
 prf-drill,bench_conflict_free_latency,5
-prf-drill,bench_cycles,1509
+prf-drill,bench_cycles,1520
 prf-drill,bench_operands_per_cycle,12
-prf-drill,bench_workload_end_ns,1874.38
-prf-drill,bench_workload_start_ns,374.375
-prf-drill,cell_area_um2,9457.21
+prf-drill,bench_workload_end_ns,1610.19
+prf-drill,bench_workload_start_ns,330.993
+prf-drill,cell_area_um2,9552.06
 prf-drill,core_area_um2,23803.6
 prf-drill,die_area_um2,24493.5
 prf-drill,die_aspect,1.59477
-prf-drill,excepted_endpoints,2068
-prf-drill,exceptions,20
-prf-drill,hold_slack_ns,0.014863
-prf-drill,max_delays_ns,1.25
-prf-drill,period_ns,1.25
-prf-drill,power_mw,149.095
-prf-drill,setup_slack_ns,0.031954
-prf-drill,synth_cells,48396
+prf-drill,excepted_endpoints,2074
+prf-drill,exceptions,22
+prf-drill,hold_slack_ns,0.011938
+prf-drill,max_delays_ns,2.316
+prf-drill,period_ns,10
+prf-drill,power_mw,173.191
+prf-drill,setup_slack_ns,0.007358
+prf-drill,synth_cells,48955
 prf-drill,timed_endpoints,41698
-prf-drill,wire_length_um,908726
+prf-drill,wire_length_um,807806
 prf_937,bench_conflict_free_latency,5
 prf_937,bench_cycles,1520
 prf_937,bench_operands_per_cycle,12
