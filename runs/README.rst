@@ -39,4 +39,5 @@ G2     ECO, 937.5 MHz          -20.2     -1,090   +14.7     not read  0      not
 G3     ECO, 937.5 MHz          +7.2      0        +12.1     6,104     0      13,446           g01-g03-speed-grade.rst
 S8     sign-off, clean build   +7.4      0        +11.9     6,104     0      13,297           s08-release-2.0.rst
 2.0    release runs on S8      +7.4      0        +11.9     -         0      13,297           s08-release-2.0.rst
+S9     whole release run       +7.4      0        +11.9     6,104     0      13,297           s09-release-2.0.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================

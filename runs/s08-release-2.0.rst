@@ -151,8 +151,11 @@ drop, func, VDD and VSS           1.65%, 1.36%                   1.84%, 1.58% (9
                                                                  1.35% (800 MHz)
 drop, shift, VDD and VSS          0.73%, 0.65% alternating       0.82%, 0.74% alternating
 router markers                    0                              0
-whole run                         1 h 27 min (JOBS=8)            2 h 28 min (SIGNOFF_JOBS=7, both
-                                                                 grades side by side, drill stopped)
+whole run                         1 h 27 min (JOBS=8)            3 h 53 min in run S9, in one piece
+                                                                 (SIGNOFF_JOBS=7, both grades side
+                                                                 by side, drill's sign-off -j 12;
+                                                                 s09-release-2.0.rst); S8 stopped
+                                                                 the drill at 2 h 28 min
 ================================  =============================  ====================================
 
 The SLVT shares count the cells without taps, fill and macros. The 2.0
