@@ -73,12 +73,20 @@ The items behind the figures (``report.json`` of each run):
 Own checks
 ----------
 
-Every step of ``make signoff`` after the two sign-off runs passed::
+Every step of ``make signoff`` after the two sign-off runs passed (the floorplan
+check's 18 other lines, on the outline, macros, pins, taps and settings, are left out
+here)::
 
-    check_floorplan: all passed
     PASS slvt share: 17.3% of 62109 cells, limit 25%
+    PASS scan stitched: 9309 scan flops, 0 with no scan input
+    PASS scan chain structure: 12 chains from scan_in to scan_out, lockups at clock changes
+    PASS scan coverage: 9309 of 9309 scan flops on chains
     PASS scan balance: lengths 775 to 776, limit 1.1 x shortest
+    PASS spare cells: 1104 cells of 18 kinds and ties, inputs tied, outputs open, all RVT
+    PASS spare reach: every register within 22.2 um of each kind, limit 30 um
+    PASS spare cells, routed: 1104 cells of 18 kinds and ties, inputs tied, outputs open, all RVT
     PASS spare reach, routed: every register within 23.3 um of each kind, limit 30 um
+    check_floorplan: all passed
     PASS slvt share, routed: 23.9% of 70330 cells, limit 25%
     PASS gds layers: 24722581 shapes in prf, none on V7 or above
     SHIFT PASS 12 chains, 1616 shifts
