@@ -1,10 +1,21 @@
+# VARIANT
+# VARIANT=compact builds the compact derivative (variants/compact.mk: queue depth 4 on its own
+# outline, signed off at 800 MHz) in a build folder of its own. The product is the default.
+VARIANT ?= product
+ifneq ($(VARIANT),product)
+include variants/$(VARIANT).mk
+endif
 BUILD ?= build
+# The design file: RTL files, their defines, the testbench and its defines
+DESIGN_JSON ?= design.json
+DESIGN_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or []))')
 JOBS ?= 12
 SIGNOFF_FLAGS ?=
 # The drill is never released: by default it takes the grades' flags without --release.
 ECO_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-SIGNOFF_CONFIG := signoff/prf.toml
-GRADE_CONFIG := signoff/prf_937.toml
+SIGNOFF_CONFIG ?= signoff/prf.toml
+GRADE_CONFIG ?= signoff/prf_937.toml
 # The installed flow's home, where the kit's platform files lie. The machine's environment
 # sets it; the default serves where it is unset.
 FLOW_HOME ?= /opt/orfs/flow
@@ -25,16 +36,22 @@ all: final
 
 # FUNCTION CHECKS
 # The testbench runs at both grades' periods; coverage and mutants do not depend on the period.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
-	signoff run $(GRADE_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_$(GRADE)
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	$(if $(GRADE_CONFIG),signoff run $(GRADE_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_$(GRADE))
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-test: bench place equivalence early check-floorplan check-own placed-sims
+test: bench place equivalence early check-floorplan check-own placed-sims test-compact
+
+# The compact derivative's testbench, floorplan and own cases, in its own build folder
+test-compact:
+	$(MAKE) VARIANT=compact bench BENCH_CHECKS=lock,design,bench
+	$(MAKE) VARIANT=compact check-floorplan check-own
 
 # Scan shift and start-up simulations on the placed netlist, whose chains are already stitched.
 placed-sims: place
@@ -49,6 +66,19 @@ placed-sims: place
 # One layout, signed off at both grades side by side, then the own checks and the drill.
 # Each grade's report is printed once its run ends.
 SIGNOFF_JOBS ?= 7
+ifeq ($(VARIANT),compact)
+# The derivative alone at 800 MHz, then its own checks and its lock-step test against 2.0 under
+# the drill's change list. The drill itself is not run, since its change is the derivative's own.
+signoff: final
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(COMPACT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/prf_compact \
+		> $(BUILD)/signoff_prf_compact.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff_prf_compact.log; \
+	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
+	$(MAKE) lockstep-compact equivalence-final || status=1; \
+	exit $$status
+else
 signoff: final
 	$(MAKE) views
 	status=0; \
@@ -62,6 +92,7 @@ signoff: final
 	$(MAKE) lockstep equivalence-release || status=1; \
 	$(MAKE) signoff-eco ECO=eco/drill SIGNOFF_FLAGS='$(ECO_SIGNOFF_FLAGS)' || status=1; \
 	exit $$status
+endif
 
 clean:
 	rm -rf $(BUILD)/*

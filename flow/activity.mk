@@ -6,10 +6,10 @@ ACTIVITY_BENCH := tests/activity/prf_activity_tb.sv
 ACTIVITY_VCD := $(ACTIVITY_DIR)/workload.vcd
 ACTIVITY_SCOPE := prf_activity_tb/bench/dut
 ACTIVITY_MIN_SHARE ?= 0.90
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 ACTIVITY_FILES = $(CHECK_CELLS) $(CHECK_MACRO_MODEL) $(ACTIVITY_NETLIST) $(BENCH_FILES) $(ACTIVITY_BENCH)
-ACTIVITY_ARGS = $(ACTIVITY_RUN) +period_ns=$(CORE_PERIOD_NS)
+ACTIVITY_ARGS = $(ACTIVITY_RUN) +period_ns=$(CORE_PERIOD_NS) $(addprefix -D ,$(BENCH_DEFINES))
 
 # DROP ANALYSIS SETTINGS
 IR_DATABASE ?= $(PLACED_ODB)

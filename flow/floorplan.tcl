@@ -51,7 +51,7 @@ if {[llength $macros] != 16} {
 set utilization $::env(CORE_UTILIZATION)
 set aspect $::env(CORE_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set margin 1.08
+set margin $::env(CORE_MARGIN)
 
 # The die, not the core, is 1.6 times as wide as it is tall:
 # (aspect * h - 2m)(h - 2m) = core area, solved for the die height h.
@@ -126,7 +126,7 @@ tapcell -distance 25 \
 # Each list is spread evenly over its span of the edge, and each pin is snapped
 # to a track of its layer. Consecutive pins alternate between the given layers.
 set track_grid {M3 {0.009 0.036} M4 {0.012 0.048} M5 {0.012 0.048}}
-set pin_length 0.24
+set pin_length $::env(PIN_LENGTH)
 
 proc place_edge_pins {side names layers from to} {
     global track_grid pin_length die_width die_height

@@ -11,6 +11,33 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
 
+# BUMP SITES
+# The array starts at (BUMP_OFFSET_X, BUMP_OFFSET_Y) from the die's lower-left corner, VDD where
+# column plus row is even. Every site inside the die needs its whole landing window inside the
+# core, so an offset that leaves a window hanging over the edge is refused here.
+set core_right [expr {[$core xMax] / 1000.0}]
+set window $::env(BUMP_WINDOW)
+set sites {}
+set outside {}
+for {set column 0} {$::env(BUMP_OFFSET_X) + $column * $::env(BUMP_PITCH) < $die_width} {incr column} {
+    for {set row 0} {$::env(BUMP_OFFSET_Y) + $row * $::env(BUMP_PITCH) < $die_height} {incr row} {
+        set x [expr {$::env(BUMP_OFFSET_X) + $column * $::env(BUMP_PITCH)}]
+        set y [expr {$::env(BUMP_OFFSET_Y) + $row * $::env(BUMP_PITCH)}]
+        set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        set window_box [list [expr {$x - $window / 2.0}] [expr {$y - $window / 2.0}] \
+            [expr {$x + $window / 2.0}] [expr {$y + $window / 2.0}]]
+        lassign $window_box x_min y_min x_max y_max
+        if {$x_min < $core_left || $y_min < $core_bottom || $x_max > $core_right || $y_max > $core_top} {
+            lappend outside [format "%s (%.3f, %.3f)" $net_name $x $y]
+        }
+        lappend sites [list $net_name $x $y {*}$window_box]
+    }
+}
+if {[llength $outside] > 0} {
+    error "landing window reaches past the core at: [join $outside {, }]"
+}
+puts [format "bump sites: %d, offset (%.3f, %.3f) um" [llength $sites] $::env(BUMP_OFFSET_X) $::env(BUMP_OFFSET_Y)]
+
 # CORE GRID
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
@@ -29,7 +56,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 set strap_width 0.544
 set strap_spacing 0.096
 set bump_pitch $::env(BUMP_PITCH)
-set bump_offset $::env(BUMP_OFFSET)
+set bump_offset $::env(BUMP_OFFSET_X)
 set m6_lattice 1.6
 set m6_offset 1.0
 for {set step 0} {$m6_offset + $step * $m6_lattice + 2 * $strap_width + $strap_spacing < $core_top - $core_bottom} {incr step} {
@@ -50,6 +77,13 @@ set m7_spacing 0.16
 set pair_pitch [expr {2 * ($strap_width + $m7_spacing)}]
 set group_left [expr {$bump_offset - ($m7_pairs - 0.5) * $pair_pitch / 2.0}]
 set midway_left [expr {$bump_offset + $bump_pitch / 2.0 - $midway_pairs * $pair_pitch / 2.0 + $m7_spacing / 2.0}]
+# A centred array leaves more than half a pitch west of its first column: a midway bundle
+# goes there too, clear of the edge bundle.
+set edge_pairs 2
+set edge_width [expr {$edge_pairs * $pair_pitch - $m7_spacing}]
+while {$midway_left - $bump_pitch > $core_left + 0.6 + $edge_width + $m7_spacing} {
+    set midway_left [expr {$midway_left - $bump_pitch}]
+}
 foreach net {VDD VSS} shift [list 0 [expr {$strap_width + $m7_spacing}]] {
     for {set pair 0} {$pair < $m7_pairs} {incr pair} {
         add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $bump_pitch -nets $net \
@@ -63,9 +97,6 @@ foreach net {VDD VSS} shift [list 0 [expr {$strap_width + $m7_spacing}]] {
 
 # Edge bundles of 2 pairs carry both rails past the outer windows, beyond which no midway
 # bundle lies.
-set edge_pairs 2
-set core_right [expr {[$core xMax] / 1000.0}]
-set edge_width [expr {$edge_pairs * $pair_pitch - $m7_spacing}]
 foreach edge_left [list [expr {$core_left + 0.6}] [expr {$core_right - 0.6 - $edge_width}]] {
     foreach net {VDD VSS} shift [list 0 [expr {$strap_width + $m7_spacing}]] {
         for {set pair 0} {$pair < $edge_pairs} {incr pair} {
@@ -98,18 +129,7 @@ pdngen
 # corner, VDD where column plus row is even.
 set dbu [$block getDbUnitsPerMicron]
 set m7 [[$block getTech] findLayer M7]
-set window $::env(BUMP_WINDOW)
 set window_gap 0.4
-set sites {}
-for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
-    for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
-        set x [expr {$bump_offset + $column * $bump_pitch}]
-        set y [expr {$bump_offset + $row * $bump_pitch}]
-        set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        lappend sites [list $net_name $x $y [expr {$x - $window / 2.0}] [expr {$y - $window / 2.0}] \
-            [expr {$x + $window / 2.0}] [expr {$y + $window / 2.0}]]
-    }
-}
 
 proc to_dbu {value} {
     return [expr {round($value * $::dbu)}]

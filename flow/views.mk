@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 VIEW_CORNERS := SS TT FF
 # A functional mode for each speed grade; the shift mode is the same in both.
-VIEW_MODES := func_800 func_937 shift
+VIEW_MODES ?= func_800 func_937 shift
 BUMP_WINDOWS ?= $(PNR_DIR)/windows.csv
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 # The output tables are interpolated between 2.88 and 5.76 fF around the 4 fF load, which leaves
@@ -14,6 +14,7 @@ MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(co
 CONSTRAINT_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 LAYOUT_VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v
 PUBLISHED_VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(MODEL_VIEWS)
+PUBLISHED_DIR ?= views
 
 # run_view LOG NAME, SETTINGS, COMMAND
 define run_view
@@ -123,5 +124,5 @@ check-views-early-clock-tree: $(READ_BACK_INPUTS)
 # PUBLISHED VIEWS
 # The committed abstract and models are copies of the built ones, taken only after the read-back.
 publish-views: check-views
-	@mkdir -p views
-	cp $(PUBLISHED_VIEWS) views/
+	@mkdir -p $(PUBLISHED_DIR)
+	cp $(PUBLISHED_VIEWS) $(PUBLISHED_DIR)/

@@ -1,6 +1,10 @@
 // Physical register file of 512 x 64 bits in eight banks, with 12 read ports and 4 write ports.
+// The bank queues' depth: 6 in the product, 4 in the compact derivative (PRF_QUEUE_DEPTH=4).
+`ifndef PRF_QUEUE_DEPTH
+`define PRF_QUEUE_DEPTH 6
+`endif
 module prf #(
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH = `PRF_QUEUE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

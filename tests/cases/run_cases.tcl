@@ -53,8 +53,27 @@ set window_cases $cases/windows
 file mkdir $window_cases
 file delete $window_cases/floorplan.odb
 file link -symbolic $window_cases/floorplan.odb [file normalize $::env(FLOORPLAN_ODB)]
+set channel [open $::env(FLOORPLAN_DEF)]
+regexp {DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} [read $channel] -> die_width die_height
+close $channel
+set die_width [expr {$die_width / 1000.0}]
+set die_height [expr {$die_height / 1000.0}]
+
+# Four columns and two rows of 41 um windows inside the core, each overlapping its neighbours
+set inside_x [expr {$die_width / 2.0 - 60}]
+set inside_y [expr {$die_height - 79}]
 expect "landing windows, wider than the pitch" 0 {landing window holds M7 of the other net} \
-    [list env RESULTS_DIR=$window_cases BUMP_WINDOW=44 {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
+    [list env RESULTS_DIR=$window_cases BUMP_WINDOW=41 BUMP_OFFSET_X=$inside_x BUMP_OFFSET_Y=$inside_y \
+        {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
+
+# A window must lie inside the core, at every edge.
+expect "landing windows, past the west edge" 0 {landing window reaches past the core at: VDD \(11.000, 20.000\)} \
+    [list env RESULTS_DIR=$window_cases BUMP_OFFSET_X=11 BUMP_OFFSET_Y=20 {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
+expect "landing windows, past the south edge" 0 {landing window reaches past the core at: VDD \(20.000, 11.000\)} \
+    [list env RESULTS_DIR=$window_cases BUMP_OFFSET_X=20 BUMP_OFFSET_Y=11 {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
+set east_x [expr {$die_width - 11 - 40 * int(($die_width - 11 - 12) / 40)}]
+expect "landing windows, past the east edge" 0 {landing window reaches past the core at: V[DS]+ \([0-9.]+, 20.000\)} \
+    [list env RESULTS_DIR=$window_cases BUMP_OFFSET_X=$east_x BUMP_OFFSET_Y=20 {*}$::env(PNR) -exit $::env(FLOW_DIR)/pdn.tcl]
 
 # CLOCK LEAVES
 # With the region buffers left out, the tree stage must stop on leaves that reach into a macro.
