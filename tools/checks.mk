@@ -6,7 +6,7 @@ CHECK_THREADS ?= 2
 CHECK_TIMEOUT_S ?= 900
 CHECK_CELLS := $(CHECK_DIR)/cells.v
 CHECK_MACRO_MODEL := model/fakeregfile_64x64.sv
-CHECK_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+CHECK_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Cell timing is off, and the cell models switch in zero time apart from the register
 # outputs that scripts/sim_cells.py delays.
@@ -61,10 +61,10 @@ check-shift-fails: check-shift
 # FOUR-STATE START-UP
 check-xprop: check-xprop-rtl check-xprop-netlist
 
-check-xprop-rtl: $(CHECK_CELLS) $(XPROP_BENCH) design.json
+check-xprop-rtl: $(CHECK_CELLS) $(XPROP_BENCH) $(DESIGN_JSON)
 	@test -n "$(CHECK_DESIGN_FILES)" || { echo "design.json names no RTL files"; exit 1; }
 	@mkdir -p $(XPROP_DIR)
-	@status=0; $(CHECK_SIM) $(CHECK_CELLS) $(CHECK_MACRO_MODEL) $(CHECK_DESIGN_FILES) $(XPROP_BENCH) \
+	@status=0; $(CHECK_SIM) $(addprefix -D ,$(DESIGN_DEFINES)) $(CHECK_CELLS) $(CHECK_MACRO_MODEL) $(CHECK_DESIGN_FILES) $(XPROP_BENCH) \
 		--top prf_xprop_tb > $(XPROP_DIR)/rtl.log 2>&1 || status=$$?; \
 	$(call sim_verdict,$(XPROP_DIR)/rtl.log,$$status,XPROP PASS)
 

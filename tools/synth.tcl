@@ -43,7 +43,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top prf {*}$rtl_files
+# The design file's defines (the compact derivative's queue depth); none for the product
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top prf {*}$defines {*}$rtl_files
 foreach sdc_file $sdc_files {
     read_sdc -read_dir /opt/signoff $sdc_file
 }

@@ -14,7 +14,7 @@ SYNTH_SDC := constraints/prf_clocks_$(SYNTH_GRADE).sdc constraints/prf_func.sdc
 SYNTH_FLAVOURS ?= RVT LVT
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 8-11
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # EQUIVALENCE SETTINGS
@@ -30,14 +30,14 @@ synth: $(SYNTH_NETLIST)
 
 # Synthesis is redone when the content of its inputs changes, not their dates
 $(SYNTH_DIR)/synth.inputs: FORCE
-	$(call stamp,$@,tools/synth.tcl $(SYNTH_SDC) design.json $(DESIGN_FILES),$(SYNTH_FLAVOURS))
+	$(call stamp,$@,tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(DESIGN_FILES),$(SYNTH_FLAVOURS) $(DESIGN_DEFINES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@test -n "$(DESIGN_FILES)" || { echo "design.json names no RTL files"; exit 1; }
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
-	taskset -c $(SYNTH_CPUS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" \
+	SYNTH_DEFINES="$(DESIGN_DEFINES)" taskset -c $(SYNTH_CPUS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" \
 		"$(SYNTH_SDC)" $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/flavours.txt
@@ -82,7 +82,7 @@ define run_eqcheck
 	@test -n "$(DESIGN_FILES)" || { echo "design.json names no RTL files"; exit 1; }
 	@set -e; mkdir -p $(EQ_DIR); job=$$(realpath $(EQ_DIR))/$(1); \
 	rm -rf $$job; mkdir -p $$job/in; \
-	$(SYNTH) ref --top prf $(addprefix --lib ,$(EQ_LIBRARIES)) $(addprefix --remove-port ,$(4)) \
+	$(SYNTH) ref --top prf $(addprefix -D ,$(DESIGN_DEFINES)) $(addprefix --lib ,$(EQ_LIBRARIES)) $(addprefix --remove-port ,$(4)) \
 		-o $$job/in/ref.v --findings $$job/in/ref.findings $(DESIGN_FILES) > $$job/ref.log 2>&1 \
 		|| { tail -20 $$job/ref.log; exit 1; }; \
 	python3 tools/remove_ports.py $(2) $$job/in/net.v prf $(4); \
