@@ -5,6 +5,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import tempfile
 
 DECLARATION = re.compile(r"^\s*(?:module|interface|package|program)\s+(?:automatic\s+|static\s+)?(\w+)", re.M)
 MACRO = re.compile(r"^\s*`define\s+(\w+)", re.M)
@@ -24,12 +25,55 @@ def git(repository, *words):
     return result.stdout
 
 
+PATCHED_FILE = re.compile(r"^\+\+\+ (\S+)", re.M)
+
+
+def apply_patch(patch, sources, release):
+    """Applies a unified diff (paths with one leading folder, as git writes them) to the
+    taken release files and returns the patched texts. Every file of the diff must be one of
+    the release files, and every hunk must apply without fuzz."""
+    try:
+        text = patch.read_text()
+    except OSError as error:
+        fail(f"cannot read the patch {patch}: {error}")
+    touched = []
+    for name in PATCHED_FILE.findall(text):
+        path = name.split("/", 1)[1] if "/" in name else name
+        if path not in sources:
+            fail(f"{patch} changes {path}, which is not a file of {release}")
+        touched.append(path)
+    if not touched:
+        fail(f"{patch} changes no file")
+    with tempfile.TemporaryDirectory(prefix="release_rtl_") as folder:
+        root = pathlib.Path(folder)
+        for path, source in sources.items():
+            (root / path).parent.mkdir(parents=True, exist_ok=True)
+            (root / path).write_text(source)
+        words = ["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                 "--reject-file=-", "-d", str(root), "-i", str(patch.resolve())]
+        for check in (["--dry-run"], []):
+            try:
+                result = subprocess.run(words[:1] + check + words[1:], capture_output=True, text=True)
+            except OSError as error:
+                fail(f"cannot run patch: {error}")
+            if result.returncode != 0:
+                fail(f"{patch} does not apply to {release}:\n{result.stdout}{result.stderr}".rstrip())
+        patched = dict(sources)
+        for path in touched:
+            patched[path] = (root / path).read_text()
+            if patched[path] == sources[path]:
+                fail(f"{patch} left {path} unchanged")
+    return patched, touched
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--commit", required=True, help="release commit")
     parser.add_argument("--out", required=True, type=pathlib.Path, help="folder for the renamed files")
     parser.add_argument("--prefix", default="rel11_", help="prefix of every module name")
     parser.add_argument("--repository", default=".", type=pathlib.Path)
+    parser.add_argument("--patch", type=pathlib.Path,
+                        help="unified diff applied to the taken files before the renaming")
     args = parser.parse_args()
 
     if not re.fullmatch(r"[A-Za-z]\w*", args.prefix):
@@ -46,6 +90,9 @@ def main():
     if not paths:
         fail(f"design.json of {args.commit} lists no files")
     sources = {path: git(args.repository, "show", f"{commit}:{path}") for path in paths}
+    touched = []
+    if args.patch is not None:
+        sources, touched = apply_patch(args.patch, sources, args.commit)
 
     # NAMES TO RENAME
     # Macros are not renamed, so a release file that defines one could clash with the
@@ -77,7 +124,10 @@ def main():
         written.append(target)
     (args.out / "files.f").write_text("".join(f"{target.resolve()}\n" for target in written))
     (args.out / "top.txt").write_text(f"{args.prefix}{top}\n")
-    print(f"release_rtl: {len(written)} files of {args.commit} ({commit[:12]}), "
+    (args.out / "patch.txt").write_text(
+        f"{args.patch} on {', '.join(touched)}\n" if touched else "none\n")
+    patched = f", {args.patch} applied to {', '.join(touched)}" if touched else ""
+    print(f"release_rtl: {len(written)} files of {args.commit} ({commit[:12]}){patched}, "
           f"{len(names)} modules renamed with prefix {args.prefix}, top {args.prefix}{top}")
 
 

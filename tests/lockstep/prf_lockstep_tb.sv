@@ -1,5 +1,16 @@
-// Lock-step test of the prf RTL against the RTL of release 1.1 under one stream of traffic.
+// Lock-step test of the prf RTL against the RTL of a release under one stream of traffic.
+// LOCKSTEP_REFERENCE names the release's renamed top (release 1.1 by default), and
+// LOCKSTEP_DEPTH_LIMIT_MAX the largest queue-depth limit that both designs store, whose
+// acknowledges the run must see (1 to 6 by default).
 `timescale 1ns / 1ps
+
+`ifndef LOCKSTEP_REFERENCE
+`define LOCKSTEP_REFERENCE rel11_prf
+`endif
+`ifndef LOCKSTEP_DEPTH_LIMIT_MAX
+`define LOCKSTEP_DEPTH_LIMIT_MAX 6
+`endif
+`define LOCKSTEP_STRING(name) `"name`"
 
 module prf_lockstep_tb;
 
@@ -10,6 +21,7 @@ module prf_lockstep_tb;
   localparam int BANKS = 8;
   localparam int SHOWN = 20;
   localparam int HOLD_FALL_LIMIT = 400;   // core cycles after the first reset
+  localparam int DEPTH_LIMIT_MAX = `LOCKSTEP_DEPTH_LIMIT_MAX;
 
   localparam logic [1:0] COMMAND_READ = 2'd0;
   localparam logic [1:0] COMMAND_WRITE = 2'd1;
@@ -71,7 +83,7 @@ module prf_lockstep_tb;
     .scan_out       (current_scan_out)
   );
 
-  // RELEASE 1.1 RTL
+  // RELEASE RTL
   logic [11:0]  release_hold;
   logic [11:0]  release_opnd_valid;
   logic [107:0] release_opnd_tag;
@@ -80,7 +92,7 @@ module prf_lockstep_tb;
   logic [39:0]  release_ring_out_data;
   logic [11:0]  release_scan_out;
 
-  rel11_prf u_release (
+  `LOCKSTEP_REFERENCE u_release (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -150,9 +162,15 @@ module prf_lockstep_tb;
   string required [$] = '{"bank conflict", "duplicate same edge", "duplicate one edge apart",
                           "forward same edge", "forward edge before", "wrong owner writeback",
                           "core reset alone", "ring reset alone", "both resets", "CTRL 0",
-                          "CTRL 1", "CTRL 2", "CTRL 3", "DEPTH 1", "DEPTH 2", "DEPTH 3",
-                          "DEPTH 4", "DEPTH 5", "DEPTH 6", "STATUS write", "counter read",
-                          "counter read nonzero"};
+                          "CTRL 1", "CTRL 2", "CTRL 3"};
+
+  // Every limit that the designs store, 1 to DEPTH_LIMIT_MAX
+  initial begin
+    for (int limit = 1; limit <= DEPTH_LIMIT_MAX; limit++) required.push_back($sformatf("DEPTH %0d", limit));
+    required.push_back("STATUS write");
+    required.push_back("counter read");
+    required.push_back("counter read nonzero");
+  end
 
   // CORE SIDE COMPARE
   int          core_cycles = 0;
@@ -563,6 +581,8 @@ module prf_lockstep_tb;
     ring_offset_ps = $urandom_range(EDGE_MARGIN_PS, 2 * RING_HALF_PS - EDGE_MARGIN_PS);
     $display("seed %0d, %0d traffic cycles, core period %0d ps, ring period %0d ps, ring offset %0d ps",
              seed, traffic_cycles, 2 * core_half_ps, 2 * RING_HALF_PS, ring_offset_ps);
+    $display("reference %s, queue depth %0d against %0d, depth limits 1 to %0d", `LOCKSTEP_STRING(`LOCKSTEP_REFERENCE),
+             u_current.QUEUE_DEPTH, u_release.QUEUE_DEPTH, DEPTH_LIMIT_MAX);
     fork
       run_core_clock();
       run_ring_clock();
