@@ -76,7 +76,7 @@ signoff: final
 		> $(BUILD)/signoff_prf_compact.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff_prf_compact.log; \
 	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
-	$(MAKE) lockstep-compact equivalence-final || status=1; \
+	$(MAKE) lockstep-compact lockstep-compact-fails equivalence-final || status=1; \
 	exit $$status
 else
 signoff: final

@@ -59,9 +59,21 @@ set bump_pitch $::env(BUMP_PITCH)
 set bump_offset $::env(BUMP_OFFSET_X)
 set m6_lattice 1.6
 set m6_offset 1.0
+# Over the macro band the pairs may sit closer, at every M6_BAND_EVERY-th point, since the
+# macros' current crosses the band sideways on M6 to the bundles of its rail.
+set band_bottom $core_top
+set band_top $core_bottom
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        set band_bottom [expr {min($band_bottom, [$box yMin] / 1000.0)}]
+        set band_top [expr {max($band_top, [$box yMax] / 1000.0)}]
+    }
+}
 for {set step 0} {$m6_offset + $step * $m6_lattice + 2 * $strap_width + $strap_spacing < $core_top - $core_bottom} {incr step} {
     set y [expr {$core_bottom + $m6_offset + $step * $m6_lattice}]
-    if {$step % 3 == 0} {
+    set every [expr {$y >= $band_bottom && $y <= $band_top ? $::env(M6_BAND_EVERY) : 3}]
+    if {$step % $every == 0} {
         add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
             -pitch $m6_lattice -number_of_straps 1 -offset [expr {$y - $core_bottom}]
     }

@@ -25,6 +25,9 @@ FROZEN_CORE_HEIGHT ?= 116.37
 # Four columns and three rows of bumps, the array centred on the 186.624 x 116.91 um die
 BUMP_OFFSET_X ?= 33.312
 BUMP_OFFSET_Y ?= 18.455
+# The outer banks draw their current sideways to bundles 20 um away; pairs at every second
+# lattice point over the band (17% of M6 a net) bring the drop under the flow's bar.
+M6_BAND_EVERY ?= 2
 
 # VIEW SETTINGS
 VIEW_MODES := func_800 shift
