@@ -123,6 +123,6 @@ check-views-early-clock-tree: $(READ_BACK_INPUTS)
 
 # PUBLISHED VIEWS
 # The committed abstract and models are copies of the built ones, taken only after the read-back.
-publish-views: check-views
+publish-views: views check-views
 	@mkdir -p $(PUBLISHED_DIR)
 	cp $(PUBLISHED_VIEWS) $(PUBLISHED_DIR)/

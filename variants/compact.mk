@@ -18,7 +18,7 @@ GRADE := 800
 # from the supply shapes at the core's edge (0.03 um at 0.24 um long broke the M3 and M5 spacing).
 CORE_MARGIN ?= 0.27
 PIN_LENGTH ?= 0.16
-FROZEN_CORE_WIDTH ?= 186.08
+FROZEN_CORE_WIDTH ?= 186.084
 FROZEN_CORE_HEIGHT ?= 116.37
 
 # POWER SETTINGS
