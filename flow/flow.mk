@@ -260,7 +260,8 @@ include $(FLOW_DIR)/shift_power.mk
 # the extracted parasitics of the last repair round.
 PATH_STAGE ?= placed
 PATH_DB = $(if $(filter placed,$(PATH_STAGE)),$(PLACED_ODB),$(PNR_DIR)/eco.odb)
-PATH_SPEF = $(if $(filter placed,$(PATH_STAGE)),,$(PNR_DIR)/eco.spef)
+# An ECO stage that had nothing to repair writes no parasitics of its own: the route's then hold.
+PATH_SPEF = $(if $(filter placed,$(PATH_STAGE)),,$(if $(shell grep -l 'eco: nothing to repair' $(PNR_DIR)/eco.log 2>/dev/null),$(PNR_DIR)/route.spef,$(PNR_DIR)/eco.spef))
 PATH_TABLE ?= $(PNR_DIR)/classes_$(PATH_STAGE).tsv
 .PHONY: path-classes
 path-classes:
