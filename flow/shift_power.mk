@@ -28,7 +28,7 @@ shift-activity: $(foreach pattern,$(SHIFT_PATTERNS),$(SHIFT_DIR)/$(pattern).vcd)
 # SIGN-OFF ON THE SHIFT WORKLOAD
 # The sign-off power check takes its workload from the design's testbench alone, so its variant
 # reads a copy of design.json with the shift testbench in place of the functional one.
-SHIFT_SIGNOFF_CONFIG := signoff/prf-shift.toml
+SHIFT_SIGNOFF_CONFIG ?= signoff/prf-shift.toml
 SHIFT_DESIGN := $(SHIFT_DIR)/design.json
 SHIFT_RUNS = $(foreach pattern,$(SHIFT_PATTERNS),"+pattern=$(pattern) +seed=$(SHIFT_SEED)")
 

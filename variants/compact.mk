@@ -32,3 +32,6 @@ M6_BAND_EVERY ?= 2
 # VIEW SETTINGS
 VIEW_MODES := func_800 shift
 PUBLISHED_DIR := views/compact
+
+# SHIFT POWER SETTINGS
+SHIFT_SIGNOFF_CONFIG := signoff/prf_compact-shift.toml
