@@ -39,7 +39,8 @@ all: final
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
-	$(if $(GRADE_CONFIG),signoff run $(GRADE_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_$(GRADE))
+	if [ -n "$(GRADE_CONFIG)" ]; then \
+		signoff run $(GRADE_CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_$(GRADE); fi
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: place
