@@ -25,7 +25,10 @@ with its 1.1 form case by case, ran four lock-step seeds (15,000 to
 1.1 and 2.0 FIFO, scheduler and queue on random inputs (300,000 cycles at
 ``QUEUE_DEPTH`` 6, 100,000 each at 2 and 4, outside the tree). Its timing
 figures are estimates from the placed trial G2 (``runs/g01-g03-speed-grade.rst``);
-the "covered by" column gives the run that settled each one.
+the "covered by" column gives the run that settled each one. Rows 49 to 52 are
+rows 22 to 25 of the architecture's review of the compact derivative's
+plan (architecture, section "Compact derivative (release 3.0)"), and
+(S10) in them marks a result that sign-off run S10 gives.
 
 Testbench runs are named by their ``+test`` argument. All runs named
 below pass in the sign-off testbench check, with 12 operands per cycle in
@@ -557,3 +560,74 @@ check marked "not run yet" has not produced a result.
      - Equal in two-state logic, and different only for an unknown pop
        (row 40).
      - the bench and lock-step runs, with no assertion failure
+   * - 49
+     - With the bump array 20 um in from the die's corner, the column at
+       x = 180 um has no room for its 24 um window on the smaller die, and
+       nothing east of x = 151 um touches a window. Each macro draws about
+       10.7 mA a rail with its share of the workload, so the band carries
+       171 of each rail's 211 mA. Bank 7, fed sideways on M6 from 18.6 um
+       away, drops about 23 mV (3.3%) on VDD, and VSS is worse without the
+       middle-row VSS site at x = 180 um.
+     - serious
+     - The array is centred on the derivative's die (first site at 33.312
+       and 18.455 um, stated parameters given in the derivative's
+       integration notes). The drop budget is derived from the whole macro
+       and logic current of each rail (specification, Compact derivative,
+       Drop budget). Over the band the M6 pairs sit at every second
+       lattice point, for the outer banks' current that crosses the band
+       sideways. The grid step refuses a window that reaches past the
+       core.
+     - the grid's window cases in ``tests/cases/run_cases.tcl`` (past the
+       west, south and east edges, and wider than the pitch), run by
+       ``make VARIANT=compact check-own`` in CI; on trial C4 every case
+       ended as it must, the three past-the-edge cases with the grid's
+       refusal. The flow's drop analysis read 2.99% on
+       VDD and 3.13% on VSS on trial C2, with M6 pairs at every third
+       point, and 2.57% and 2.70% on trial C4, with pairs at every second
+       point over the band, within the 2.7% bar (specification, Compact
+       derivative, Drop budget). Sign-off ir of ``prf_compact``:
+       (S10).
+   * - 50
+     - The same netlist on 85% of the 2.0 die starts at 57.1% against the
+       specification's 48%, so the draft relaxed a target. Outside the
+       macro halos the rows would hold 52% cells before repair and 58%
+       after, so a placement density of 0.52 to 0.55 leaves the placer no
+       room.
+     - serious
+     - The derivative takes the planned queue depth of 4 and keeps 48% and
+       1.6 : 1. Its outline follows from its own netlist, with a ring of
+       one row and pins of 0.16 um, and is frozen with its RTL. At the
+       ports it behaves as the 2.0 RTL under the drill's change list.
+     - the floorplan check (48% within 0.5 points), 48.0% on trial C4.
+       Sign-off goals ``die_area_um2`` (20,900 to 21,900) and
+       ``die_aspect`` (1.58 to 1.62) of ``prf_compact``: (S10), on a die
+       of 21,818.2 um2 at 1.596. ``make lockstep-compact
+       VARIANT=compact`` (six seeds of 2,000,000 cycles pass) and
+       ``make lockstep-compact-fails VARIANT=compact``
+       (``tests/lockstep/README.rst``)
+   * - 51
+     - The draft's core of 180.3 x 112.0 um gives a die of 20,830 um2, over
+       its own maximum of 20,820 um2, and 112.0 um is not a whole number of
+       rows.
+     - minor
+     - Superseded by row 50. The outline is derived from the netlist with
+       whole rows and sites, as in 2.0, and the core is 431 rows of 3,446
+       sites (specification, Compact derivative, Outline). Trials C2 and
+       C3 were built one site short, and C4 corrected it.
+     - sign-off goals on die area and aspect of ``prf_compact``: (S10)
+   * - 52
+     - The draft said the M7 bundles take a larger share of a narrower
+       core, but with one column fewer they take less. VDD keeps 6 of its
+       8 sites, not four fifths. The grid step keeps a column while its
+       site lies inside the die, so at x = 180 um it would draw a window
+       past the core's edge.
+     - minor
+     - The specification recounts the M7 tracks on the derivative's grid,
+       and the derivative's integration notes give each site's net,
+       window and current. The window cases of row 49 cover the grid
+       step.
+     - the specification's recount (Compact derivative, M7 tracks) with
+       ``scripts/m7_tracks.py`` on the routed DEF of trial C4: the grid
+       blocks 66% of the core width and leaves 950 of 2,908 tracks. The
+       derivative's integration notes (Power), whose current and drop
+       columns are marked (S10).

@@ -1104,3 +1104,308 @@ whole rows (0.27 um) and the width to whole sites. The flow now takes the
 core size from ``FROZEN_CORE_WIDTH`` and ``FROZEN_CORE_HEIGHT`` in
 ``flow/flow.mk`` instead of computing it, and the bump feed points in the
 sign-off configuration follow this outline.
+
+
+Compact derivative
+==================
+
+Release 3.0 adds a compact derivative for the cost-down chip, which runs
+the core at 800 MHz (1:1 with LPDDR5-6400) and has a tighter core tile.
+It is the same RTL built with ``QUEUE_DEPTH`` 4, the planned depth that
+the requirements accept (2 to 6), in place of the product's 6. Every
+target of the Limits table holds unchanged, the starting utilization of
+48% and the 1.6 : 1 outline included, so the smaller netlist gives a
+smaller outline. The derivative is closed and signed off at 800 MHz only.
+
+``make VARIANT=compact`` builds it into ``build/compact`` from
+``design_compact.json`` (the define ``PRF_QUEUE_DEPTH=4``) with the
+settings of ``variants/compact.mk``. Every other setting is the one in
+``flow/flow.mk``, so the 2.0 layout and its two grades are built as
+before. Sign-off is ``signoff/prf_compact.toml`` with the locked limits
+of ``signoff/prf_compact.limits.toml``, which add two goals:
+
+=====================  =====================
+goal                   range
+=====================  =====================
+die area               20,900 to 21,900 um2
+die aspect             1.58 to 1.62
+=====================  =====================
+
+The layout is trial C4 of the run record "Trials C1 to C4: the compact
+derivative's outline, pins and grid", built from commit ``d599a8a``, and
+the figures below are taken from it. Figures that only the sign-off run
+S10 gives are marked (S10).
+
+Function
+--------
+
+The ports, their edges and budgets, the sixteen macros and every cycle of
+behaviour are those of 2.0. Only the ring's queue-depth limit differs.
+It runs from 1 to 4 and resets to 4, and ring writes are clamped into
+that range.
+
+The 2.0 RTL with the drill's change list (``eco/drill``) keeps its 6-deep
+queues with the limit clamped to 1 to 4 and reset to 4, so the two
+designs store the same limits. With the limit at most 4 a 6-deep queue
+never fills its slots 4 and 5, and its slots 0 to 3 hold the same
+entries in the same age order as the 4-deep queue. Grants, joins and the
+conflict counts therefore agree, and the derivative is cycle-exact with
+the drilled 2.0 RTL at every port. ``make lockstep-compact
+VARIANT=compact`` compares the two over six seeds of 2,000,000 core
+cycles with resets of both domains and every DEPTH value, and two planted
+faults check that it can fail.
+
+The locked testbench runs on the derivative with ``PRF_DEPTH_LIMIT_MAX``
+set to 4. It leaves out the trials whose return edges assume a limit
+that reaches the queue depth, so the extra testbench
+``tb_depth4/prf_depth4_tb.sv`` runs them for four entries (``twin``,
+``follow`` and ``hold``). The workload run on the placed netlist of C4
+gives 12.00 operands per cycle and a conflict-free latency of 5.
+
+Size
+----
+
+The first synthesis of the derivative, compared with the 2.0 netlist at
+depth 6 (both at 800 MHz, macros included in the cells and the area):
+
+===================================  ============  ============
+item                                 depth 6       depth 4
+===================================  ============  ============
+cells                                48,980        40,059
+registers                            9,313         8,697
+area after synthesis                 10,771.9 um2  9,682.6 um2
+cell area at scan-twin sizes         7,781.3 um2   6,647.1 um2
+===================================  ============  ============
+
+Depth 4 removes 8,921 cells, 18% of the netlist, and 1,134 um2 of cells
+at scan-twin sizes. The 39,103 cells of the depth table in Units came
+from an earlier RTL. The 2.0 RTL at depth 4 averages 0.166 um2 a cell at
+scan-twin sizes.
+
+Outline
+-------
+
+The outline follows from the netlist as in 2.0 (see Floorplan, Outline),
+with a ring of one row between die and core:
+
+* cells and macros: 6,647.1 + 3,745.3 = 10,392.4 um2
+* core area at 48%: 21,650.8 um2
+* die height h from ``(1.6 h - 0.54) (h - 0.54) = 21,650.8``: 116.76 um
+* core height rounded up to whole rows: 431 rows, 116.37 um
+* core width rounded up to whole sites: 21,650.8 / 116.37 = 186.05 um,
+  3,446 sites, 186.084 um
+* die: 186.624 x 116.91 um, 21,818.2 um2, 1.596 : 1
+
+``FROZEN_CORE_WIDTH`` (186.084 um) and ``FROZEN_CORE_HEIGHT``
+(116.37 um) in ``variants/compact.mk`` freeze the outline with the RTL.
+The rows of C4 span x 0.27 to 186.354 um and y 0.27 to 116.64 um, a core
+of 21,654.6 um2, which the netlist fills to 48.0% at the start.
+
+The ring is one row (0.27 um, ``CORE_MARGIN``) on every side instead of
+the four rows of 2.0. With 1.08 um the same derivation gives a die of
+188.68 x 118.26 um, 22,313 um2, above the 21,900 um2 limit. The narrow
+ring brings the supply shapes at the core edge close to the pins, and
+pins of 0.24 um come within 0.03 um of them on M3 and M5, which breaks
+the kit's spacing. The pins are therefore 0.16 um long (``PIN_LENGTH``),
+which leaves 0.11 um.
+
+Macro band and strips
+---------------------
+
+The macros are found by query and placed by the floorplan script of 2.0
+(see Floorplan, Placement). The band stays at mid-height
+(``SOUTH_SHARE`` 0.5), because the congestion map gave no reason to move
+it north. Global routing of C4 leaves 2,480 gcell edges over the
+adjusted capacity, and the detailed route ends without violations. After it the flow's timer reads +53.6 ps of setup
+slack and +10.4 ps of hold slack at 800 MHz.
+
+=============================  =================================================
+item                           value
+=============================  =================================================
+band                           y 30.24 to 86.80 um (56.56 um, the two copies
+                               0.56 um apart after snapping to tracks)
+south strip                    29.97 um (writeback chain, crossbar, operand
+                               registers)
+north strip                    29.84 um (request FIFOs, hold registers,
+                               scheduler)
+quad width                     46.52 um (a quarter of the core width)
+macro columns and channel      30.72 um centred in each quad, 7.90 um from the
+                               quad's edges
+channel                        14 um, with a halo of 1.08 um on each macro
+=============================  =================================================
+
+=====  ====================  ==================  ==================
+quad   bank 2w (MY), x um    channel, x um       bank 2w+1 (R0), x um
+=====  ====================  ==================  ==================
+0      8.17 to 16.53         16.53 to 30.53      30.53 to 38.89
+1      54.69 to 63.05        63.05 to 77.05      77.05 to 85.41
+2      101.21 to 109.57      109.57 to 123.57    123.57 to 131.93
+3      147.73 to 156.09      156.09 to 170.09    170.09 to 178.45
+=====  ====================  ==================  ==================
+
+Pins
+----
+
+The pins keep the order, edges and layers of 2.0 (see Floorplan, Pins)
+and are spread over the core's span of each edge.
+
+======  ======  ===========  =====================  =============
+edge    pins    layers       span (um)              average pitch
+======  ======  ===========  =====================  =============
+north   132     M5           x 0.97 to 185.63       1.41 um
+south   1,184   M5 and M3,   x 0.35 to 186.27       157 nm
+                592 each
+west    112     M4           y 1.36 to 116.32       1.04 um
+======  ======  ===========  =====================  =============
+
+The south pitch falls from about 166 nm to 157 nm. Consecutive pins
+alternate between M5 and M3, so each layer holds a pin every 314 nm,
+about six M5 tracks (48 nm) or eight M3 tracks (36 nm). Snapping to the
+tracks makes single steps of 117 to 195 nm.
+
+M7 tracks
+---------
+
+The M7 grid is the 2.0 grid on four columns (see Power grid): a bundle of
+16 pairs centred on each bump column, a bundle of 4 pairs midway between
+columns, and edge bundles of 2 pairs. The centred array leaves 33 um west
+of the first column, so a midway bundle is placed there as well. At the
+east the first pair of a fifth column bundle (x = 182.4 um) still falls
+inside the core and joins the east edge bundle.
+
+We count the tracks with ``scripts/m7_tracks.py`` on the routed DEF, in
+the way Power grid counts them for 2.0. A track is free when a 32 nm
+wire on it keeps 72 nm from every M7 strap, so the 0.16 um gaps inside a
+bundle block it. The script also counts the signal nets that cross a
+horizontal line 0.5 um below the band (y = 29.74 um, and 33.29 um in 2.0), by layer, and among
+them the crossbar's nets (those with a pin on an instance of ``u_xbar``).
+
+==========================================  ==============  ===============
+item                                        2.0, S9         derivative, C4
+==========================================  ==============  ===============
+core width                                  195.48 um       186.084 um
+M7 width blocked by the grid                139.0 um (71%)  123.6 um (66%)
+M7 tracks over the core                     3,055           2,908
+M7 tracks free of the grid                  855             950
+signal nets crossing below the band         3,216           3,599
+crossbar nets among them                    821             1,090
+crossbar nets crossing on M3, M5, M7        530, 291, 47    590, 506, 164
+all nets crossing on M7                     352             486
+==========================================  ==============  ===============
+
+The 851 tracks given in Power grid are this count without the four
+tracks between the west core edge and the edge bundle. On the same terms
+the derivative keeps 946 tracks, 11% more on a core 5% narrower, because
+it has one column bundle fewer. They lie in a 7.05 um gap between the
+west edge bundle and the first midway bundle (108 tracks), in eight gaps
+of 5.81 and 6.35 um (88 and 97 tracks) between the column and midway
+bundles, and one track between the east edge bundle and the core edge.
+The crossbar's north-south wires run mostly on M3 and M5, and its 164
+nets on M7 use about a sixth of the free tracks.
+
+Bump sites and landing windows
+------------------------------
+
+At a 40 um pitch and with 24 um windows, five bump columns do not fit in
+a die of 186.6 um. The derivative has four columns and three rows, 12
+sites, 6 on each rail, with VDD where the column and row numbers add up
+to an even number. The array is centred on the die. Its first site lies
+``BUMP_OFFSET_X`` = (186.624 - 120) / 2 = 33.312 um and ``BUMP_OFFSET_Y``
+= (116.91 - 80) / 2 = 18.455 um from the die's lower-left corner. The
+offsets are stated parameters of the block, and the 2.0 layout keeps its
+20 um.
+
+The grid step stops if the window of any site inside the die reaches
+past the core. The outer windows lie 21.0 um inside the west and east
+core edges and 6.2 um inside the lower and upper ones.
+
+===  =======  ======  ==================  =================  ===========
+net  x um     y um    window x um         window y um        feed points
+===  =======  ======  ==================  =================  ===========
+VDD  33.312   18.455  21.312 to 45.312    6.455 to 30.455    160
+VSS  33.312   58.455  21.312 to 45.312    46.455 to 70.455   224
+VDD  33.312   98.455  21.312 to 45.312    86.455 to 110.455  160
+VSS  73.312   18.455  61.312 to 85.312    6.455 to 30.455    128
+VDD  73.312   58.455  61.312 to 85.312    46.455 to 70.455   224
+VSS  73.312   98.455  61.312 to 85.312    86.455 to 110.455  160
+VDD  113.312  18.455  101.312 to 125.312  6.455 to 30.455    160
+VSS  113.312  58.455  101.312 to 125.312  46.455 to 70.455   224
+VDD  113.312  98.455  101.312 to 125.312  86.455 to 110.455  160
+VSS  153.312  18.455  141.312 to 165.312  6.455 to 30.455    128
+VDD  153.312  58.455  141.312 to 165.312  46.455 to 70.455   224
+VSS  153.312  98.455  141.312 to 165.312  86.455 to 110.455  160
+===  =======  ======  ==================  =================  ===========
+
+Each window holds 32 straps of its net. The windows of the middle row lie
+over the macro band, where the M6 pairs are closer (see Drop budget), and
+cross seven M6 straps of their net, so they have 224 feed points. The VSS
+windows of the lowest row cross four instead of five and have 128. The
+rails have 1,088 (VDD) and 1,024 (VSS) points in all.
+
+Drop budget
+-----------
+
+The limit is 3% per rail, 21 mV at 0.7 V, at the workload's power with
+3 mW added to each macro. The flow's own bar stays 2.7% (18.9 mV). The
+flow's drop analysis runs on the placed design, without a clock tree,
+with the workload's activity on every pin:
+
+====================================  ========  ==========
+part                                  power     each rail
+====================================  ========  ==========
+macros, own view                      71.5 mW   102.1 mA
+macros, added (16 x 3 mW)             48.0 mW   68.6 mA
+registers                             11.6 mW   16.6 mA
+other cells                           8.5 mW    12.1 mA
+clock nets                            0.2 mW    0.3 mA
+total                                 139.8 mW  199.7 mA
+====================================  ========  ==========
+
+Each macro draws 7.5 mW, 10.7 mA on each rail, so the band carries
+171 mA of the macros and, by cell area, 35% of the logic's 29 mA, about
+181 mA in all. That is 17.2 uA per um2 over the band's 10,525 um2,
+nearly twice the core's mean of 9.2 uA per um2.
+
+Along a column, one rail has windows in the first and third rows. Its
+bundle runs 56 um between the window edges across the band and is fed
+from both ends, so the drop in its middle is ``j r (28 um)^2 / 2`` with
+``r`` = 0.046 ohm per um (see Power grid, Drop budget). The other rail is
+fed by its window in the band's middle and stays well below this. The
+current ``j`` per um of column is the band's density times the width of
+core that the column serves:
+
+==============  =============  ==========  ============  =========
+column          slice          j (band)    bundle drop   rail fed
+                                                         at ends
+==============  =============  ==========  ============  =========
+x = 33.3 um     53.0 um        0.91 mA/um  16.4 mV       VDD
+x = 73.3 um     40.0 um        0.69 mA/um  12.4 mV       VSS
+x = 113.3 um    40.0 um        0.69 mA/um  12.4 mV       VDD
+x = 153.3 um    53.0 um        0.91 mA/um  16.4 mV       VSS
+==============  =============  ==========  ============  =========
+
+In 2.0 every column served at most 40 um. The centred array gives the
+two outer columns a third more current, and their bundles alone take
+16.4 mV, which leaves 2.5 mV under the flow's bar for M6, M5, the vias
+and the rails, where 2.0 left about half of the budget. The outer banks
+must therefore send more of their current sideways on M6, the only
+horizontal grid layer over the macros. Over the band the derivative's
+grid has its M6 pairs at every second lattice point (``M6_BAND_EVERY`` 2
+in ``variants/compact.mk``, 17% of M6 for each net), and at every third
+point elsewhere (11%), as in 2.0. With every third point over the band
+as well, the same analysis read 2.99% on VDD and 3.13% on VSS.
+
+=========================  ========  ===============  ===============
+analysis                   power     VDD              VSS
+=========================  ========  ===============  ===============
+flow, placed C4            139.8 mW  2.57% (18.0 mV)  2.70% (18.9 mV)
+sign-off, run S10          (S10)     (S10)            (S10)
+=========================  ========  ===============  ===============
+
+The worst VDD pin is the lower copy of bank 0 (x = 12.4 um, y = 44.2 um)
+in the slice of the west column, and the worst VSS pin the lower copy of
+bank 7 (x = 174.3 um) in the slice of the east column. VSS sits on the
+flow's bar, which the flow's check accepts, and keeps 0.30% to the limit,
+twice the 0.15% that the drop moved between placements of one netlist in
+2.0. The sign-off figure of S10 decides whether the grid needs more
+margin before hand-off.
