@@ -5,6 +5,9 @@ design = "build/eco/drill/design.json"
 
 # The drill's RTL is the product's with eco/drill/rtl.patch applied, in a copy that the ECO
 # stage makes and synthesizes.
+[vars]
+tech = "build/tech"
+
 [files]
 synth = "build/eco/drill/synth/prf.v"
 def = "build/eco/drill/pnr/final.def"

@@ -7,6 +7,7 @@ name = "prf-shift-$pattern"
 # reads a copy of design.json whose testbench is the shift testbench (make shift-power writes
 # it). One run for each pattern: -D pattern=alternating.
 [vars]
+tech = "build/tech"
 pattern = "random"
 shift_design = "build/shift_power/design.json"
 layout = "build/pnr"

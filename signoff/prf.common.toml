@@ -8,9 +8,10 @@
 patience = 3
 
 # REDUCED STACK
-# The technology LEF without M8, M9 and their cuts is built by flow/tech/make_tech.tcl.
+# The technology LEF without M8, M9 and their cuts is built by flow/tech/make_tech.tcl into the
+# build folder of each variant, which each configuration names as the variable tech.
 [platform]
-lef = ["build/tech/asap7_tech_m7.lef",
+lef = ["$tech/asap7_tech_m7.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]

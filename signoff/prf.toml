@@ -6,6 +6,7 @@ design = "design.json"
 
 # The layout folder can be pointed at a saved copy with -D layout=FOLDER.
 [vars]
+tech = "build/tech"
 layout = "build/pnr"
 
 [files]

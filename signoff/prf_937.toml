@@ -8,6 +8,7 @@ design = "design_937.json"
 
 # The layout folder can be pointed at a saved copy with -D layout=FOLDER.
 [vars]
+tech = "build/tech"
 layout = "build/pnr"
 
 [files]

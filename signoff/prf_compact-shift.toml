@@ -8,6 +8,7 @@ name = "prf_compact-shift-$pattern"
 # reads a copy of design_compact.json whose testbench is the shift testbench (make shift-power
 # VARIANT=compact writes it). One run for each pattern: -D pattern=alternating.
 [vars]
+tech = "build/compact/tech"
 pattern = "random"
 shift_design = "build/compact/shift_power/design.json"
 layout = "build/compact/pnr"

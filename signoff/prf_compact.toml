@@ -8,6 +8,7 @@ design = "design_compact.json"
 
 # The layout folder can be pointed at a saved copy with -D layout=FOLDER.
 [vars]
+tech = "build/compact/tech"
 layout = "build/compact/pnr"
 
 [files]
