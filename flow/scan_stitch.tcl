@@ -121,17 +121,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set order [concat $ring_part $core_part]
 
-    # Move first stages off the chain end and off the spot behind the latch.
+    # Move first stages off the chain end and off the spots on either side of the latch.
+    # The flop ahead of the latch also drives it, and a first stage may feed nothing but
+    # its second stage and the next scan flop.
     set guarded [list [expr {[llength $order] - 1}]]
+    set ahead_of_latch -1
     if {[llength $ring_part] > 0 && [llength $core_part] > 0} {
-        lappend guarded [llength $ring_part]
+        set ahead_of_latch [expr {[llength $ring_part] - 1}]
+        lappend guarded $ahead_of_latch [llength $ring_part]
     }
     foreach position $guarded {
         set inst [lindex $order $position]
         if {$inst ni $first_stages} {
             continue
         }
-        set step [expr {$position == [llength $order] - 1 ? -1 : 1}]
+        set step [expr {$position == [llength $order] - 1 || $position == $ahead_of_latch ? -1 : 1}]
         set other [expr {$position + $step}]
         while {[lindex $order $other] in $first_stages
                || [dict get $domain [lindex $order $other]] ne [dict get $domain $inst]} {
