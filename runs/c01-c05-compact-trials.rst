@@ -1,4 +1,4 @@
-Trials C1 to C4: the compact derivative's outline, pins and grid
+Trials C1 to C5: the compact derivative's outline, pins and grid
 =================================================================
 
 The compact derivative is the 2.0 RTL with ``PRF_QUEUE_DEPTH=4``, built by
@@ -64,25 +64,37 @@ C4
    0.32 um. C4 freezes 186.084 um, exactly 3,446 sites. Global route 2,480
    edges over (the placement moved with the extra site), detailed route clean
    in 106 s, and the ECO stage found nothing to repair. Drop 2.57% on VDD and
-   2.70% on VSS, on the flow's bar. C4 is the layout of commit ``d599a8a``,
-   which the derivative's sign-off judges.
+   2.70% on VSS, on the flow's bar. A first whole sign-off of C4 (run S10's
+   second attempt, ``runs/s10-release-3.0.rst``) failed ``crossings`` alone
+   among the checks that finished: one scan chain ran from the synchronizer
+   stage ``u_ring.u_node.u_core_ready_sync.first_stage`` into the lockup
+   latch, so the first stage fed a latch besides its second stage.
 
-===============================  ==========  ==========  ==========  ==========
-figure (flow's timer, 800 MHz)   C1          C2          C3          C4
-===============================  ==========  ==========  ==========  ==========
-placed utilization, with spares  50.77%      50.78%      50.78%      50.77%
-GR edges over adjusted capacity  1,812       1,468       1,918       2,480
-GR wire length                   789 mm      792 mm      817 mm      837 mm
-setup before, after GR repair    -63.8, 5.0  -62.4, 17.4 -190.6,     -177.9,
-                                                         -19.3       -78.0
-detailed route violations        245         0           0           0
-setup, hold after DR (ps)        not run     54.9, 11.8  26.0, 1.8   53.6, 10.4
-setup, hold after ECO (ps)       not run     not run     25.9, 14.9  53.6, 10.4
-flow drop VDD, VSS (%)           not run     2.99, 3.13  2.56, 2.68  2.57, 2.70
-SLVT share after ECO             not run     not run     4.4%        5.3%
-===============================  ==========  ==========  ==========  ==========
+C5
+   Scan stitching now keeps first stages off the spot ahead of a lockup latch
+   as well as off the chain ends and the spot behind the latch
+   (``flow/scan_stitch.tcl``). In C5 the latch of chain 10 takes
+   ``u_ring.u_node.settings_xfer[1]`` instead. The changed chain order moves
+   the placement: global route 2,163 edges over, detailed route clean in 87 s,
+   and one ECO round took hold from -10.6 ps back to +14.7 ps. C5 is the
+   layout of the release commit ``f717860``, which run S10 signs off.
 
-The congestion map of C4 (``doc/compact/congestion.png``) shows the overflow
+==============================  ===========  ===========  ===========  ===========  ===========
+figure (flow's timer, 800 MHz)  C1           C2           C3           C4           C5
+==============================  ===========  ===========  ===========  ===========  ===========
+placed utilization, spares in   50.77%       50.78%       50.78%       50.77%       50.73%
+GR edges over adjusted cap.     1,812        1,468        1,918        2,480        2,163
+GR wire length                  789 mm       792 mm       817 mm       837 mm       818 mm
+setup before GR repair (ps)     -63.8        -62.4        -190.6       -177.9       -176.8
+setup after GR repair (ps)      +5.0         +17.4        -19.3        -78.0        -79.8
+detailed route violations       245          0            0            0            0
+setup, hold after DR (ps)       not run      54.9, 11.8   26.0, 1.8    53.6, 10.4   10.8, -10.6
+setup, hold after ECO (ps)      not run      not run      25.9, 14.9   53.6, 10.4   19.1, 14.7
+flow drop VDD, VSS (%)          not run      2.99, 3.13   2.56, 2.68   2.57, 2.70   2.56, 2.69
+SLVT share after ECO            not run      not run      4.4%         5.3%         2.4%
+==============================  ===========  ===========  ===========  ===========  ===========
+
+The congestion map of C5 (``doc/compact/congestion.png``) shows the overflow
 around the inner quads' macro columns, where the bundles of the two middle
 bump columns (x = 73.3 and 113.3 um) lie over the banks, and along the
 crossbar's columns into the south edge. 2.0's map (``doc/congestion.png``,
@@ -95,26 +107,27 @@ Worst paths by class
 From ``make VARIANT=compact path-classes`` (worst setup slack in ps at
 800 MHz, the flow's timer):
 
-=================================  ======  ======  ======  ======
-class                              C3      C3      C4      C4
-                                   placed  routed  placed  routed
-=================================  ======  ======  ======  ======
-SC-AR: into bank queues            83.0    60.2    80.1    58.7
-SC-AR: into pending state          135.7   75.8    122.8   104.7
-SC-AR: into request FIFOs          81.7    43.9    56.0    61.1
-SC-AR: into hold registers         61.6    76.1    83.0    80.7
-AR: grant into crossbar selects    299.6   240.3   280.2   158.2
-AR: arbiter to macro read address  489.2   380.7   402.3   399.2
-RD: macro read to bank output      810.4   565.6   814.1   588.7
-XB: crossbar to operand register   542.4   375.2   501.0   292.4
-W1: writeback to macro write pins  690.2   582.4   662.0   458.8
-port: requests in                  88.4    10.3    94.0    59.4
-port: writebacks in                211.0   81.4    182.8   49.1
-port: operands out                 441.1   342.9   440.6   345.1
-port: hold out                     345.4   357.9   342.6   337.4
-=================================  ======  ======  ======  ======
+=================================  ======  ======  ======  ======  ======
+class                              C3      C3      C4      C4      C5
+                                   placed  routed  placed  routed  routed
+=================================  ======  ======  ======  ======  ======
+SC-AR: into bank queues            83.0    60.2    80.1    58.7    22.1
+SC-AR: into pending state          135.7   75.8    122.8   104.7   46.6
+SC-AR: into request FIFOs          81.7    43.9    56.0    61.1    19.1
+SC-AR: into hold registers         61.6    76.1    83.0    80.7    29.6
+AR: grant into crossbar selects    299.6   240.3   280.2   158.2   200.8
+AR: arbiter to macro read address  489.2   380.7   402.3   399.2   386.0
+RD: macro read to bank output      810.4   565.6   814.1   588.7   604.1
+XB: crossbar to operand register   542.4   375.2   501.0   292.4   395.1
+W1: writeback to macro write pins  690.2   582.4   662.0   458.8   565.2
+port: requests in                  88.4    10.3    94.0    59.4    18.5
+port: writebacks in                211.0   81.4    182.8   49.1    53.1
+port: operands out                 441.1   342.9   440.6   345.1   338.5
+port: hold out                     345.4   357.9   342.6   337.4   315.9
+=================================  ======  ======  ======  ======  ======
 
-The SC and AR loop keeps 44 ps or more at 800 MHz in both. The routed
+The SC and AR loop keeps 44 ps or more at 800 MHz in C3 and C4, and 19 ps in C5,
+whose ECO round spent setup slack on hold. The routed
 figures of C4 read the route's parasitics, because its ECO stage wrote none.
 An earlier reading took the parasitics left over from C3's ECO stage and
 showed misses of up to -365 ps; ``make path-classes`` now takes the route's
