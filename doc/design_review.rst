@@ -579,14 +579,14 @@ check marked "not run yet" has not produced a result.
        core.
      - the grid's window cases in ``tests/cases/run_cases.tcl`` (past the
        west, south and east edges, and wider than the pitch), run by
-       ``make VARIANT=compact check-own`` in CI; on trial C4 every case
-       ended as it must, the three past-the-edge cases with the grid's
-       refusal. The flow's drop analysis read 2.99% on
-       VDD and 3.13% on VSS on trial C2, with M6 pairs at every third
-       point, and 2.57% and 2.70% on trial C4, with pairs at every second
-       point over the band, within the 2.7% bar (specification, Compact
-       derivative, Drop budget). Sign-off ir of ``prf_compact``:
-       (S10).
+       ``make VARIANT=compact check-own`` in CI; on the floorplan that
+       trials C4 and C5 share, every case ended as it must, the three
+       past-the-edge cases with the grid's refusal. The flow's drop
+       analysis read 2.99% on VDD and 3.13% on VSS on trial C2, with M6
+       pairs at every third point, and 2.56% and 2.69% on trial C5, with
+       pairs at every second point over the band, within the 2.7% bar
+       (specification, Compact derivative, Drop budget). Sign-off ir of
+       ``prf_compact``: (S10).
    * - 50
      - The same netlist on 85% of the 2.0 die starts at 57.1% against the
        specification's 48%, so the draft relaxed a target. Outside the
@@ -598,7 +598,7 @@ check marked "not run yet" has not produced a result.
        1.6 : 1. Its outline follows from its own netlist, with a ring of
        one row and pins of 0.16 um, and is frozen with its RTL. At the
        ports it behaves as the 2.0 RTL under the drill's change list.
-     - the floorplan check (48% within 0.5 points), 48.0% on trial C4.
+     - the floorplan check (48% within 0.5 points), 48.0% on trial C5.
        Sign-off goals ``die_area_um2`` (20,900 to 21,900) and
        ``die_aspect`` (1.58 to 1.62) of ``prf_compact``: (S10), on a die
        of 21,818.2 um2 at 1.596. ``make lockstep-compact
@@ -627,7 +627,7 @@ check marked "not run yet" has not produced a result.
        window and current. The window cases of row 49 cover the grid
        step.
      - the specification's recount (Compact derivative, M7 tracks) with
-       ``scripts/m7_tracks.py`` on the routed DEF of trial C4: the grid
+       ``scripts/m7_tracks.py`` on the routed DEF of trial C5: the grid
        blocks 66% of the core width and leaves 950 of 2,908 tracks. The
        derivative's integration notes (Power), whose current and drop
        columns are marked (S10).

@@ -14,9 +14,9 @@ The ports, their names, widths, edges and budgets, the cycle behaviour,
 the resets, the register ring's word format, the reduced technology and
 the spare cells are those of release 2.0, and the 2.0 integration notes
 (``prf`` chip integration) apply to them. This document gives what
-differs and the derivative's own figures. They come from trial C4, the
-layout of commit ``d599a8a`` that sign-off judges. Figures that only the
-sign-off run S10 gives are marked (S10).
+differs and the derivative's own figures. They come from trial C5, the
+layout of the release commit ``f717860`` that sign-off judges. Figures
+that only the sign-off run S10 gives are marked (S10).
 
 
 Ports and registers
@@ -40,7 +40,7 @@ way. Against 2.0 at its default limit of 6, a bank's queue is full at
 four entries instead of six, so the derivative raises ``hold`` earlier
 on the ports that read a hot bank. Throughput and the conflict-free
 latency do not change (12 operands per cycle with reads spread across
-the banks, and 5 cycles in the workload run of C4).
+the banks, and 5 cycles in the workload run of C5).
 
 
 Outline
@@ -102,7 +102,7 @@ Clocks
 
 ``clk`` runs at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to each
 other. Each has its own tree inside the block. The table gives the views
-of C4, rising edges. The mean arrival at the registers is taken behind
+of C5, rising edges. The mean arrival at the registers is taken behind
 the hand-off driving cell, and the model's arcs are the least and
 greatest latency over the clock's pins from a sharp edge, as in 2.0. The
 hand-off constraints use the mean only at SS and FF.
@@ -110,12 +110,12 @@ hand-off constraints use the mean only at SS and FF.
 ============  ======  ============  ==============  ==============
 clock         corner  mean arrival  model, least    model, most
 ============  ======  ============  ==============  ==============
-``clk``       SS      248.6 ps      220.9 ps        287.2 ps
-``clk``       TT      (S10)         168.0 ps        222.5 ps
-``clk``       FF      154.7 ps      137.9 ps        186.5 ps
-``ring_clk``  SS      92.0 ps       63.5 ps         73.7 ps
-``ring_clk``  TT      (S10)         48.5 ps         56.1 ps
-``ring_clk``  FF      53.5 ps       40.0 ps         46.1 ps
+``clk``       SS      249.4 ps      221.7 ps        274.7 ps
+``clk``       TT      (S10)         165.9 ps        210.3 ps
+``clk``       FF      155.8 ps      133.4 ps        174.3 ps
+``ring_clk``  SS      92.4 ps       65.9 ps         74.6 ps
+``ring_clk``  TT      (S10)         49.9 ps         57.1 ps
+``ring_clk``  FF      54.3 ps       40.8 ps         47.2 ps
 ============  ======  ============  ==============  ==============
 
 The chip's tree must reach the block's ``clk`` pin earlier than the issue
@@ -162,7 +162,7 @@ the site than to any other site of the rail. The windows follow
 =========  ========  ==============================================
 mode       power     source
 =========  ========  ==============================================
-``func``   139.8 mW  the flow's drop analysis of C4 on the placed
+``func``   139.6 mW  the flow's drop analysis of C5 on the placed
                      design without clock tree, with workload
                      activity and 3 mW added per macro
 ``func``   (S10)     sign-off drop analysis of run S10
@@ -170,8 +170,8 @@ mode       power     source
 =========  ========  ==============================================
 
 The block is specified for a static drop of at most 3% per rail (21 mV at
-0.7 V), measured from the bumps. The flow's analysis of C4 reads 2.57%
-on VDD and 2.70% on VSS, the latter on its bar of 2.7% (see the
+0.7 V), measured from the bumps. The flow's analysis of C5 reads 2.56%
+on VDD and 2.69% on VSS, the latter 0.01% under its bar of 2.7% (see the
 specification, section Compact derivative, Drop budget). If the chip's
 grid lies between a bump and the block, the two drops add, and the 3%
 must be shared between the levels, which leaves the chip's grid little
@@ -186,7 +186,7 @@ into ``build/compact/views``, and ``make VARIANT=compact publish-views``
 runs the Liberty read-back and copies the abstract and the timing models
 into ``views/compact``. The sign-off configuration compares the committed
 copies with the rebuilt ones. The copies in ``views/compact`` are those
-of C4.
+of C5.
 
 ================  ======================  =====================================
 view              file                    content
@@ -213,16 +213,16 @@ instance, and the clocks must be propagated.
 
 The Liberty read-back compares each model with the block's own timing on
 the routed database, port by port within 2 ps, as for 2.0. On the views
-of C4 it passed at every corner, and both bad copies of the SS model
+of C5 it passed at every corner, and both bad copies of the SS model
 failed as they must:
 
-======  ======  ===========================  ===========================  ====================
-corner  checks  worst setup difference       worst hold difference        worst clock tree
-======  ======  ===========================  ===========================  ====================
-SS      2,844   0.83 ps (``req_tag[7]``)     0.21 ps (``scan_out[6]``)    0.58 ps
-TT      2,844   0.45 ps (``opnd_tag[6]``)    0.15 ps (``scan_out[4]``)    0.72 ps
-FF      2,844   0.47 ps (``scan_out[9]``)    0.11 ps (``scan_out[10]``)   0.73 ps
-======  ======  ===========================  ===========================  ====================
+======  ======  ===========================  =============================  ====================
+corner  checks  worst setup difference       worst hold difference          worst clock tree
+======  ======  ===========================  =============================  ====================
+SS      2,844   0.89 ps (``scan_out[11]``)   0.22 ps (``opnd_tag[42]``)     0.90 ps
+TT      2,844   0.31 ps (``opnd_tag[6]``)    0.16 ps (``scan_out[2]``)      1.07 ps
+FF      2,844   0.45 ps (``hold[3]``)        0.11 ps (``opnd_data[454]``)   1.07 ps
+======  ======  ===========================  =============================  ====================
 
 
 Hand-off constraints
@@ -232,16 +232,16 @@ There is one hand-off file for ``func`` at 800 MHz
 (``prf_func_800.sdc``) and one for ``shift``. There is no 937.5 MHz file.
 Each port delay is the budget moved by the mean clock arrival at the
 block's registers: added for inputs and subtracted for outputs, with the
-arrival at SS for ``-max`` and at FF for ``-min``. From the views of C4:
+arrival at SS for ``-max`` and at FF for ``-min``. From the views of C5:
 
 =======================================  ==========  ==========
 ports                                    ``-max``    ``-min``
 =======================================  ==========  ==========
-``req_valid``, ``req_tag``               928.6 ps    154.7 ps
-``wb_valid``, ``wb_tag``, ``wb_data``    873.6 ps    154.7 ps
-``opnd_valid``, ``opnd_tag``,            311.4 ps    -154.7 ps
+``req_valid``, ``req_tag``               929.4 ps    155.8 ps
+``wb_valid``, ``wb_tag``, ``wb_data``    874.4 ps    155.8 ps
+``opnd_valid``, ``opnd_tag``,            310.6 ps    -155.8 ps
 ``opnd_data``
-``hold``                                 251.4 ps    -154.7 ps
+``hold``                                 250.6 ps    -155.8 ps
 =======================================  ==========  ==========
 
 The files are rebuilt from the signed-off layout, and their numbers move
@@ -254,8 +254,9 @@ Not checked
 * The drop and current of each site, the sign-off power and the mean
   clock arrival at TT are marked (S10) above. They come from run S10, as
   does the block's sign-off timing at every corner.
-* The flow's drop of C4 on VSS is on its bar of 2.7%. If the grid changes
-  before hand-off, the site table above keeps its positions and nets.
+* The flow's drop of C5 on VSS is 0.01% under its bar of 2.7%. If the
+  grid changes before hand-off, the site table above keeps its positions
+  and nets.
 * The ``shift`` mode's power and drop were not analysed.
 * The macro's timing and power come from a typical-only view, so the
   block's internal margins, its power and its drop figures are estimates.

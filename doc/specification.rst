@@ -823,8 +823,10 @@ Scan
 The block has full scan in twelve chains (``scan_in[11:0]`` and
 ``scan_out[11:0]``), stitched by location after a first global placement.
 The longest chain holds at most 1.1 times the flops of the shortest. A
-chain that passes from one clock to the other has a lockup latch, and no
-chain ends on the first stage of a synchronizer. The placed design has
+chain that passes from one clock to the other has a lockup latch. The first
+stage of a synchronizer never ends a chain and never sits next to a lockup
+latch, because it may feed nothing but its second stage and the next scan
+flop. The placed design has
 9,309 scan flops in chains of 775 or 776, with lockup latches in chains 9
 and 10, which start with ring flops. The spare flops are added after the
 chains are stitched and stay off them.
@@ -1131,10 +1133,13 @@ die area               20,900 to 21,900 um2
 die aspect             1.58 to 1.62
 =====================  =====================
 
-The layout is trial C4 of the run record "Trials C1 to C4: the compact
-derivative's outline, pins and grid", built from commit ``d599a8a``, and
-the figures below are taken from it. Figures that only the sign-off run
-S10 gives are marked (S10).
+The layout is trial C5 of the run record "Trials C1 to C5: the compact
+derivative's outline, pins and grid", built from the release commit
+``f717860``, and the figures below are taken from it. C5 differs from C4
+only in the order of its scan chains. Scan stitching now also keeps a
+synchronizer's first stage out of the position ahead of a lockup latch,
+and the new order moved the placement. Figures that only the sign-off
+run S10 gives are marked (S10).
 
 Function
 --------
@@ -1159,7 +1164,7 @@ The locked testbench runs on the derivative with ``PRF_DEPTH_LIMIT_MAX``
 set to 4. It leaves out the trials whose return edges assume a limit
 that reaches the queue depth, so the extra testbench
 ``tb_depth4/prf_depth4_tb.sv`` runs them for four entries (``twin``,
-``follow`` and ``hold``). The workload run on the placed netlist of C4
+``follow`` and ``hold``). The workload run on the placed netlist of C5
 gives 12.00 operands per cycle and a conflict-free latency of 5.
 
 Size
@@ -1198,8 +1203,9 @@ with a ring of one row between die and core:
 
 ``FROZEN_CORE_WIDTH`` (186.084 um) and ``FROZEN_CORE_HEIGHT``
 (116.37 um) in ``variants/compact.mk`` freeze the outline with the RTL.
-The rows of C4 span x 0.27 to 186.354 um and y 0.27 to 116.64 um, a core
-of 21,654.6 um2, which the netlist fills to 48.0% at the start.
+The rows of C5 span x 0.27 to 186.354 um and y 0.27 to 116.64 um, a core
+of 21,654.6 um2, which the netlist fills to 48.0% at the start. After
+placement with the spare cells the core is 50.73% full.
 
 The ring is one row (0.27 um, ``CORE_MARGIN``) on every side instead of
 the four rows of 2.0. With 1.08 um the same derivation gives a die of
@@ -1215,9 +1221,11 @@ Macro band and strips
 The macros are found by query and placed by the floorplan script of 2.0
 (see Floorplan, Placement). The band stays at mid-height
 (``SOUTH_SHARE`` 0.5), because the congestion map gave no reason to move
-it north. Global routing of C4 leaves 2,480 gcell edges over the
-adjusted capacity, and the detailed route ends without violations. After it the flow's timer reads +53.6 ps of setup
-slack and +10.4 ps of hold slack at 800 MHz.
+it north. Global routing of C5 leaves 2,163 gcell edges over the
+adjusted capacity, and the detailed route ends without violations. After
+the detailed route the flow's timer reads +10.8 ps of setup slack and
+-10.6 ps of hold slack at 800 MHz. One ECO round brings them to +19.1 ps
+and +14.7 ps, with 2.4% of the cells in SLVT.
 
 =============================  =================================================
 item                           value
@@ -1281,16 +1289,16 @@ horizontal line 0.5 um below the band (y = 29.74 um, and 33.29 um in 2.0), by la
 them the crossbar's nets (those with a pin on an instance of ``u_xbar``).
 
 ==========================================  ==============  ===============
-item                                        2.0, S9         derivative, C4
+item                                        2.0, S9         derivative, C5
 ==========================================  ==============  ===============
 core width                                  195.48 um       186.084 um
 M7 width blocked by the grid                139.0 um (71%)  123.6 um (66%)
 M7 tracks over the core                     3,055           2,908
 M7 tracks free of the grid                  855             950
-signal nets crossing below the band         3,216           3,599
-crossbar nets among them                    821             1,090
-crossbar nets crossing on M3, M5, M7        530, 291, 47    590, 506, 164
-all nets crossing on M7                     352             486
+signal nets crossing below the band         3,216           3,335
+crossbar nets among them                    821             1,066
+crossbar nets crossing on M3, M5, M7        530, 291, 47    612, 447, 131
+all nets crossing on M7                     352             397
 ==========================================  ==============  ===============
 
 The 851 tracks given in Power grid are this count without the four
@@ -1300,8 +1308,8 @@ it has one column bundle fewer. They lie in a 7.05 um gap between the
 west edge bundle and the first midway bundle (108 tracks), in eight gaps
 of 5.81 and 6.35 um (88 and 97 tracks) between the column and midway
 bundles, and one track between the east edge bundle and the core edge.
-The crossbar's north-south wires run mostly on M3 and M5, and its 164
-nets on M7 use about a sixth of the free tracks.
+The crossbar's north-south wires run mostly on M3 and M5, and its 131
+nets on M7 use about a seventh of the free tracks.
 
 Bump sites and landing windows
 ------------------------------
@@ -1355,15 +1363,15 @@ part                                  power     each rail
 ====================================  ========  ==========
 macros, own view                      71.5 mW   102.1 mA
 macros, added (16 x 3 mW)             48.0 mW   68.6 mA
-registers                             11.6 mW   16.6 mA
-other cells                           8.5 mW    12.1 mA
+registers                             11.5 mW   16.4 mA
+other cells                           8.4 mW    11.9 mA
 clock nets                            0.2 mW    0.3 mA
-total                                 139.8 mW  199.7 mA
+total                                 139.6 mW  199.4 mA
 ====================================  ========  ==========
 
 Each macro draws 7.5 mW, 10.7 mA on each rail, so the band carries
-171 mA of the macros and, by cell area, 35% of the logic's 29 mA, about
-181 mA in all. That is 17.2 uA per um2 over the band's 10,525 um2,
+171 mA of the macros and, by cell area, 33% of the logic's 29 mA, about
+180 mA in all. That is 17.1 uA per um2 over the band's 10,525 um2,
 nearly twice the core's mean of 9.2 uA per um2.
 
 Along a column, one rail has windows in the first and third rows. Its
@@ -1393,19 +1401,20 @@ horizontal grid layer over the macros. Over the band the derivative's
 grid has its M6 pairs at every second lattice point (``M6_BAND_EVERY`` 2
 in ``variants/compact.mk``, 17% of M6 for each net), and at every third
 point elsewhere (11%), as in 2.0. With every third point over the band
-as well, the same analysis read 2.99% on VDD and 3.13% on VSS.
+as well, the same analysis read 2.99% on VDD and 3.13% on VSS in trial
+C2.
 
 =========================  ========  ===============  ===============
 analysis                   power     VDD              VSS
 =========================  ========  ===============  ===============
-flow, placed C4            139.8 mW  2.57% (18.0 mV)  2.70% (18.9 mV)
+flow, placed C5            139.6 mW  2.56% (17.9 mV)  2.69% (18.8 mV)
 sign-off, run S10          (S10)     (S10)            (S10)
 =========================  ========  ===============  ===============
 
 The worst VDD pin is the lower copy of bank 0 (x = 12.4 um, y = 44.2 um)
 in the slice of the west column, and the worst VSS pin the lower copy of
-bank 7 (x = 174.3 um) in the slice of the east column. VSS sits on the
-flow's bar, which the flow's check accepts, and keeps 0.30% to the limit,
-twice the 0.15% that the drop moved between placements of one netlist in
-2.0. The sign-off figure of S10 decides whether the grid needs more
-margin before hand-off.
+bank 7 (x = 174.3 um) in the slice of the east column. VSS sits 0.01%
+under the flow's bar and keeps 0.31% to the limit, twice the 0.15% that
+the drop moved between placements of one netlist in 2.0. The sign-off
+figure of S10 decides whether the grid needs more margin before
+hand-off.
