@@ -27,8 +27,8 @@ with its 1.1 form case by case, ran four lock-step seeds (15,000 to
 figures are estimates from the placed trial G2 (``runs/g01-g03-speed-grade.rst``);
 the "covered by" column gives the run that settled each one. Rows 49 to 52 are
 rows 22 to 25 of the architecture's review of the compact derivative's
-plan (architecture, section "Compact derivative (release 3.0)"), and
-(S10) in them marks a result that sign-off run S10 gives.
+plan (architecture, section "Compact derivative (release 3.0)"), and their
+sign-off results come from run S10 (``runs/s10-release-3.0.rst``).
 
 Testbench runs are named by their ``+test`` argument. All runs named
 below pass in the sign-off testbench check, with 12 operands per cycle in
@@ -586,7 +586,7 @@ check marked "not run yet" has not produced a result.
        pairs at every third point, and 2.56% and 2.69% on trial C5, with
        pairs at every second point over the band, within the 2.7% bar
        (specification, Compact derivative, Drop budget). Sign-off ir of
-       ``prf_compact``: (S10).
+       ``prf_compact`` in run S10: pass, 2.05% on VDD and 2.18% on VSS.
    * - 50
      - The same netlist on 85% of the 2.0 die starts at 57.1% against the
        specification's 48%, so the draft relaxed a target. Outside the
@@ -600,8 +600,8 @@ check marked "not run yet" has not produced a result.
        ports it behaves as the 2.0 RTL under the drill's change list.
      - the floorplan check (48% within 0.5 points), 48.0% on trial C5.
        Sign-off goals ``die_area_um2`` (20,900 to 21,900) and
-       ``die_aspect`` (1.58 to 1.62) of ``prf_compact``: (S10), on a die
-       of 21,818.2 um2 at 1.596. ``make lockstep-compact
+       ``die_aspect`` (1.58 to 1.62) of ``prf_compact`` pass in run S10,
+       on a die of 21,818 um2 at 1.596. ``make lockstep-compact
        VARIANT=compact`` (six seeds of 2,000,000 cycles pass) and
        ``make lockstep-compact-fails VARIANT=compact``
        (``tests/lockstep/README.rst``)
@@ -614,7 +614,8 @@ check marked "not run yet" has not produced a result.
        whole rows and sites, as in 2.0, and the core is 431 rows of 3,446
        sites (specification, Compact derivative, Outline). Trials C2 and
        C3 were built one site short, and C4 corrected it.
-     - sign-off goals on die area and aspect of ``prf_compact``: (S10)
+     - sign-off goals on die area and aspect of ``prf_compact``, passed
+       in run S10
    * - 52
      - The draft said the M7 bundles take a larger share of a narrower
        core, but with one column fewer they take less. VDD keeps 6 of its
@@ -629,5 +630,5 @@ check marked "not run yet" has not produced a result.
      - the specification's recount (Compact derivative, M7 tracks) with
        ``scripts/m7_tracks.py`` on the routed DEF of trial C5: the grid
        blocks 66% of the core width and leaves 950 of 2,908 tracks. The
-       derivative's integration notes (Power), whose current and drop
-       columns are marked (S10).
+       derivative's integration notes (Power) give each site's current
+       and drop from run S10.

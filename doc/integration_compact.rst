@@ -15,8 +15,8 @@ the resets, the register ring's word format, the reduced technology and
 the spare cells are those of release 2.0, and the 2.0 integration notes
 (``prf`` chip integration) apply to them. This document gives what
 differs and the derivative's own figures. They come from trial C5, the
-layout of the release commit ``f717860`` that sign-off judges. Figures
-that only the sign-off run S10 gives are marked (S10).
+layout of the release commit ``f717860``, which run S10 rebuilt
+byte-equal and signed off, and from S10 itself where a figure says so.
 
 
 Ports and registers
@@ -105,16 +105,17 @@ other. Each has its own tree inside the block. The table gives the views
 of C5, rising edges. The mean arrival at the registers is taken behind
 the hand-off driving cell, and the model's arcs are the least and
 greatest latency over the clock's pins from a sharp edge, as in 2.0. The
-hand-off constraints use the mean only at SS and FF.
+hand-off constraints use the mean only at SS and FF. The mean at TT is
+sign-off's mean arrival at the port registers in run S10.
 
 ============  ======  ============  ==============  ==============
 clock         corner  mean arrival  model, least    model, most
 ============  ======  ============  ==============  ==============
 ``clk``       SS      249.4 ps      221.7 ps        274.7 ps
-``clk``       TT      (S10)         165.9 ps        210.3 ps
+``clk``       TT      189.7 ps      165.9 ps        210.3 ps
 ``clk``       FF      155.8 ps      133.4 ps        174.3 ps
 ``ring_clk``  SS      92.4 ps       65.9 ps         74.6 ps
-``ring_clk``  TT      (S10)         49.9 ps         57.1 ps
+``ring_clk``  TT      67.9 ps       49.9 ps         57.1 ps
 ``ring_clk``  FF      54.3 ps       40.8 ps         47.2 ps
 ============  ======  ============  ==============  ==============
 
@@ -139,18 +140,18 @@ landing must join every strap of its window.
 =====  =======  ======  ===================  ==================  ==========  =======
 rail   x um     y um    window x um          window y um         current mA  drop mV
 =====  =======  ======  ===================  ==================  ==========  =======
-VDD    33.312   18.455  21.312 to 45.312     6.455 to 30.455     (S10)       (S10)
-VSS    33.312   58.455  21.312 to 45.312     46.455 to 70.455    (S10)       (S10)
-VDD    33.312   98.455  21.312 to 45.312     86.455 to 110.455   (S10)       (S10)
-VSS    73.312   18.455  61.312 to 85.312     6.455 to 30.455     (S10)       (S10)
-VDD    73.312   58.455  61.312 to 85.312     46.455 to 70.455    (S10)       (S10)
-VSS    73.312   98.455  61.312 to 85.312     86.455 to 110.455   (S10)       (S10)
-VDD    113.312  18.455  101.312 to 125.312   6.455 to 30.455     (S10)       (S10)
-VSS    113.312  58.455  101.312 to 125.312   46.455 to 70.455    (S10)       (S10)
-VDD    113.312  98.455  101.312 to 125.312   86.455 to 110.455   (S10)       (S10)
-VSS    153.312  18.455  141.312 to 165.312   6.455 to 30.455     (S10)       (S10)
-VDD    153.312  58.455  141.312 to 165.312   46.455 to 70.455    (S10)       (S10)
-VSS    153.312  98.455  141.312 to 165.312   86.455 to 110.455   (S10)       (S10)
+VDD    33.312   18.455  21.312 to 45.312     6.455 to 30.455     28.7        14.4
+VSS    33.312   58.455  21.312 to 45.312     46.455 to 70.455    56.1        12.9
+VDD    33.312   98.455  21.312 to 45.312     86.455 to 110.455   25.6        14.1
+VSS    73.312   18.455  61.312 to 85.312     6.455 to 30.455     23.1        11.2
+VDD    73.312   58.455  61.312 to 85.312     46.455 to 70.455    49.3        7.9
+VSS    73.312   98.455  61.312 to 85.312     86.455 to 110.455   21.1        8.1
+VDD    113.312  18.455  101.312 to 125.312   6.455 to 30.455     25.4        11.5
+VSS    113.312  58.455  101.312 to 125.312   46.455 to 70.455    51.8        8.7
+VDD    113.312  98.455  101.312 to 125.312   86.455 to 110.455   21.9        8.2
+VSS    153.312  18.455  141.312 to 165.312   6.455 to 30.455     27.9        15.3
+VDD    153.312  58.455  141.312 to 165.312   46.455 to 70.455    56.4        12.8
+VSS    153.312  98.455  141.312 to 165.312   86.455 to 110.455   27.3        14.3
 =====  =======  ======  ===================  ==================  ==========  =======
 
 The current and drop of each site come from the sign-off drop analysis
@@ -165,8 +166,11 @@ mode       power     source
 ``func``   139.6 mW  the flow's drop analysis of C5 on the placed
                      design without clock tree, with workload
                      activity and 3 mW added per macro
-``func``   (S10)     sign-off drop analysis of run S10
-``shift``            not analysed
+``func``   145.1 mW  sign-off power and drop analysis of run S10:
+                     2.05% (14.4 mV) on VDD, 2.18% (15.3 mV) on VSS
+``shift``  67.0 mW   sign-off power and drop on the alternating
+                     shift pattern (``make shift-power
+                     VARIANT=compact``): 0.99% on VDD, 1.04% on VSS
 =========  ========  ==============================================
 
 The block is specified for a static drop of at most 3% per rail (21 mV at
@@ -251,12 +255,10 @@ with its clock arrivals.
 Not checked
 ===========
 
-* The drop and current of each site, the sign-off power and the mean
-  clock arrival at TT are marked (S10) above. They come from run S10, as
-  does the block's sign-off timing at every corner.
 * The flow's drop of C5 on VSS is 0.01% under its bar of 2.7%. If the
   grid changes before hand-off, the site table above keeps its positions
   and nets.
-* The ``shift`` mode's power and drop were not analysed.
+* The ``shift`` mode's power and drop were analysed for the alternating
+  pattern only, not the random one.
 * The macro's timing and power come from a typical-only view, so the
   block's internal margins, its power and its drop figures are estimates.

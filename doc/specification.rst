@@ -1138,8 +1138,8 @@ derivative's outline, pins and grid", built from the release commit
 ``f717860``, and the figures below are taken from it. C5 differs from C4
 only in the order of its scan chains. Scan stitching now also keeps a
 synchronizer's first stage out of the position ahead of a lockup latch,
-and the new order moved the placement. Figures that only the sign-off
-run S10 gives are marked (S10).
+and the new order moved the placement. Sign-off figures come from run
+S10, which rebuilt C5 byte-equal from the release commit.
 
 Function
 --------
@@ -1408,13 +1408,16 @@ C2.
 analysis                   power     VDD              VSS
 =========================  ========  ===============  ===============
 flow, placed C5            139.6 mW  2.56% (17.9 mV)  2.69% (18.8 mV)
-sign-off, run S10          (S10)     (S10)            (S10)
+sign-off, run S10          145.1 mW  2.05% (14.4 mV)  2.18% (15.3 mV)
 =========================  ========  ===============  ===============
 
 The worst VDD pin is the lower copy of bank 0 (x = 12.4 um, y = 44.2 um)
 in the slice of the west column, and the worst VSS pin the lower copy of
 bank 7 (x = 174.3 um) in the slice of the east column. VSS sits 0.01%
 under the flow's bar and keeps 0.31% to the limit, twice the 0.15% that
-the drop moved between placements of one netlist in 2.0. The sign-off
-figure of S10 decides whether the grid needs more margin before
-hand-off.
+the drop moved between placements of one netlist in 2.0. Sign-off, with
+the routed design, the clock tree and 145.1 mW, reads 2.05% and 2.18% at
+the same two macros, which leaves 0.8 points to the limit. The flow's
+analysis on the placed design is the more pessimistic of the two, as in
+2.0 (``doc/compact/ir_report.rst`` has S10's maps and the current of
+each site).

@@ -40,4 +40,16 @@ G3     ECO, 937.5 MHz          +7.2      0        +12.1     6,104     0      13,
 S8     sign-off, clean build   +7.4      0        +11.9     6,104     0      13,297           s08-release-2.0.rst
 2.0    release runs on S8      +7.4      0        +11.9     -         0      13,297           s08-release-2.0.rst
 S9     whole release run       +7.4      0        +11.9     6,104     0      13,297           s09-release-2.0.rst
+C1     detailed route          +5.0      0        +15.1     1,812     245    not counted      c01-c05-compact-trials.rst
+C2     detailed route          +54.9     0        +11.8     1,468     0      not counted      c01-c05-compact-trials.rst
+C3     ECO                     +25.9     0        +14.9     1,918     0      not counted      c01-c05-compact-trials.rst
+C4     ECO                     +53.6     0        +10.4     2,480     0      not counted      c01-c05-compact-trials.rst
+C5     ECO                     +19.1     0        +14.7     2,163     0      not counted      c01-c05-compact-trials.rst
+S10    whole run, derivative   +19.6     0        +14.7     2,163     0      11,629           s10-release-3.0.rst
+3.0    release run on S10      +19.6     0        +14.7     -         0      11,629           s10-release-3.0.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
+
+From C1 on the rows are the compact derivative at 800 MHz, and overflow is the count
+of gcell edges over the adjusted capacity that the route stage prints. C1 and C2
+give the setup after the global route's repair and the detailed route, C3 to C5
+after the ECO stage. C1's hold is the one after the global route's repair.
