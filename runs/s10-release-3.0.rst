@@ -144,3 +144,20 @@ BGNSTR records; every other record equal). At ``9508e8a`` ``make final`` on that
 placement stage reran with the changed scan stitching and wrote a ``place.odb``
 byte-equal to S9's (no 2.0 chain had a first stage ahead of a latch), so no later
 stage reran and the final DEF is still S9's.
+
+Continuous integration
+----------------------
+
+``.ci/run`` was rehearsed on clean clones with an empty HOME: on ``e4f1cdb`` it
+passed ("8 passed, 0 failed", 31 minutes, beside S10's flow), and on ``9dbd559``,
+whose code equals that of the documentation commits after it, it passed in 26
+minutes. ``make test`` now ends with ``make test-compact``: the derivative's
+testbench, floorplan and scan check and own cases, the grid's window cases among
+them.
+
+Not run
+-------
+
+* The random shift pattern on the release layout; the alternating one is the
+  specification's figure.
+* The drill's ECO on the derivative, whose own behaviour is the drill's change.
