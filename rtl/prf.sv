@@ -188,6 +188,7 @@ module prf #(
   end
 
   logic [BANKS-1:0][1:0]       read_enable;
+  logic [BANKS-1:0][1:0]       read_gate_enable;
   logic [BANKS-1:0][1:0][5:0]  read_address;
   logic [BANKS-1:0][1:0][11:0] read_ports;
   logic [BANKS-1:0][1:0][63:0] bank_data;
@@ -213,6 +214,7 @@ module prf #(
       .granted_ports   (bank_granted_ports[b]),
       .queue_match     (bank_queue_match[b]),
       .read_enable     (read_enable[b]),
+      .read_gate_enable(read_gate_enable[b]),
       .read_address    (read_address[b]),
       .read_ports      (read_ports[b]),
       .conflict_count  (conflict_count[b])
@@ -221,13 +223,15 @@ module prf #(
     prf_bank #(
       .BANK (b)
     ) u_bank (
-      .clk          (clk),
-      .w1_valid     (w1_valid),
-      .w1_tag       (w1_tag),
-      .w1_data      (w1_data),
-      .read_enable  (read_enable[b]),
-      .read_address (read_address[b]),
-      .read_data    (bank_data[b])
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .w1_valid         (w1_valid),
+      .w1_tag           (w1_tag),
+      .w1_data          (w1_data),
+      .read_enable      (read_enable[b]),
+      .read_gate_enable (read_gate_enable[b]),
+      .read_address     (read_address[b]),
+      .read_data        (bank_data[b])
     );
   end
 

@@ -19,6 +19,7 @@ module prf_bank_queue #(
   output logic [11:0]       granted_ports,
   output logic [11:0]       queue_match,
   output logic [1:0]        read_enable,
+  output logic [1:0]        read_gate_enable, // early superset of read_enable for the macro clock gates
   output logic [1:0][5:0]   read_address,
   output logic [1:0][11:0]  read_ports,
   output logic [2:0]        conflict_count
@@ -99,6 +100,26 @@ module prf_bank_queue #(
 
   assign read_enable[0] = |first;
   assign read_enable[1] = |second;
+
+  // MACRO READ CLOCK ENABLES
+  // The clock gates need their enables before the clock edge reaches them, so they are taken
+  // from the contender registers alone, ahead of the age compare that ends the arbitration.
+  // Copy 0 reads when any entry contends and copy 1 when two or more do. Since the oldest
+  // contender is always first and a second contender always second, these equal read_enable;
+  // read_enable stays the macros' own enable in any case.
+  logic two_contenders;
+
+  always_comb begin
+    two_contenders = 1'b0;
+    for (int f = 0; f < DEPTH; f++) begin
+      for (int g = f + 1; g < DEPTH; g++) begin
+        two_contenders = two_contenders | (contender[f] & contender[g]);
+      end
+    end
+  end
+
+  assign read_gate_enable[0] = |contender;
+  assign read_gate_enable[1] = two_contenders;
 
   // ACCEPT LIMIT
   // New entries this cycle: max(0, limit - (occupancy - grants)). The grants are counted
