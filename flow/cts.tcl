@@ -154,26 +154,60 @@ proc check_leaves {block macros halo micron} {
     puts "clock leaves: none reaches into a macro"
 }
 
-# MACRO CLOCK PINS OFF THE TREE
-# The tree builder would give the macros a tree of their own, clocked apart from the registers
-# that launch into them and capture from them. They join the register tree after it is built.
+# MACRO CLOCK GATES OFF THE TREE
+# Every macro clock pin is driven by a clock gate of its own, a read gate and a write gate for
+# each copy. The tree builder would give the gates and macros a tree of their
+# own, clocked apart from the registers that launch into the macros and capture from them, so
+# the gates' clock pins leave the core clock net here and join the register tree once it is built.
 set core_clock_net [[$block findBTerm clk] getNet]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 set macros {}
+set gate_pins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} {
         continue
     }
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $core_clock_net} {
-            error "[$inst getName]/$pin is not on the core clock net"
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/$pin is not connected"
         }
-        $iterm disconnect
+        set gate [net_driver $net]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        dict lappend gate_pins $gate $iterm
     }
     lappend macros $inst
 }
 if {[llength $macros] != 16} {
     error "expected 16 $macro_master instances, found [llength $macros]"
+}
+# Thirty-two gates of one macro pin each
+dict for {gate pins} $gate_pins {
+    if {[llength $pins] != 1} {
+        error "[$gate getName] drives [llength $pins] macro clock pins"
+    }
+}
+if {[dict size $gate_pins] != 32} {
+    error "expected 32 macro clock gates, found [dict size $gate_pins]"
+}
+dict for {gate pins} $gate_pins {
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $core_clock_net} {
+        error "[$gate getName]/CLK is not on the core clock net"
+    }
+    $clock_pin disconnect
 }
 
 # CLOCK REGIONS
@@ -278,15 +312,40 @@ proc leaf_arrival {leaf} {
 
 set leaves [tree_leaves $core_clock_net]
 puts "core clock tree: [llength $leaves] leaf buffers"
-set macro_buffers $::env(MACRO_CLOCK_BUFFERS)
-set pattern $::env(MACRO_NAME_PATTERN)
+set gate_masters $::env(MACRO_CLOCK_GATES)
 set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
 
-foreach macro $macros {
-    set rclk [$macro findITerm rclk]
-    lassign [$rclk getAvgXY] found pin_x pin_y
+proc mean_pin_arrival {pins} {
+    set sum 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [pin_arrival [$iterm getName]]}]
+    }
+    expr {$sum / [llength $pins]}
+}
 
-    # The nearest leaf of the register tree lends its input net.
+proc worst_pin_slew {pins} {
+    set worst 0.0
+    foreach iterm $pins {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    return $worst
+}
+
+# MACRO CLOCK GATES ON THE REGISTER TREE
+# Each gate stands beside its pin just outside the halo. It takes the net and size whose arrival at its pins lies closest to the
+# registers of the leaf nearest its pins, within the slew limit: the leaf's input net or a net
+# one or two buffers above it.
+dict for {gate pins} $gate_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+
     set best ""
     foreach leaf $leaves {
         lassign [$leaf getLocation] x y
@@ -296,43 +355,54 @@ foreach macro $macros {
             set best_distance $distance
         }
     }
-    set parent_net [[$best findITerm A] getNet]
     set target [leaf_arrival $best]
 
-    regexp $pattern [$macro getName] -> bank copy
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $macro_buffers 0]] macro_clock_buffer_${bank}_$copy]
-    set net [odb::dbNet_create $block macro_clock_${bank}_$copy]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm Y] connect $net
-    $rclk connect $net
-    [$macro findITerm wclk] connect $net
+    # The gate is slower than a leaf buffer, so it may take a net up to two buffers above the leaf.
+    set candidate_nets {}
+    set net [[$best findITerm A] getNet]
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+        lappend candidate_nets $net
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
 
-    # Beside the pins, just outside the halo, so that the legalizer only has to snap it.
+    set macro [[lindex $pins 0] getInst]
     set offset [expr {round(($::env(MACRO_HALO) + 0.3) * $micron)}]
     set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-    $buffer setLocation [expr {$pin_x + $side * $offset}] [expr {$pin_y - $half_row}]
-    $buffer setPlacementStatus PLACED
+    $gate setLocation [expr {$pin_x + $side * $offset}] [expr {$pin_y - $half_row}]
+    $gate setPlacementStatus PLACED
 
-    # The size whose arrival lies closest to the registers' under the same parent, within the slew limit.
     set chosen ""
-    foreach master_name $macro_buffers {
-        $buffer swapMaster [$db findMaster $master_name]
-        estimate_parasitics -placement
-        set arrival [pin_arrival [$rclk getName]]
-        set slew [get_property [get_pins [$rclk getName]] slew_max]
-        set gap [expr {abs($arrival - $target)}]
-        if {$slew <= $clock_slew && ($chosen eq "" || $gap < $chosen_gap)} {
-            set chosen $master_name
-            set chosen_gap $gap
+    set clock_pin [$gate findITerm CLK]
+    foreach net $candidate_nets {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        foreach master_name $gate_masters {
+            $gate swapMaster [$db findMaster $master_name]
+            estimate_parasitics -placement
+            set arrival [mean_pin_arrival $pins]
+            set slew [worst_pin_slew $pins]
+            set gap [expr {abs($arrival - $target)}]
+            puts [format "  %s %s on %s: arrival %.1f ps against %.1f, slew %.1f ps" \
+                [$gate getName] $master_name [$net getName] $arrival $target $slew]
+            if {$slew <= $clock_slew && ($chosen eq "" || $gap < $chosen_gap)} {
+                set chosen $master_name
+                set chosen_net $net
+                set chosen_gap $gap
+            }
         }
     }
     if {$chosen eq ""} {
-        error "no buffer of $macro_buffers keeps [$macro getName] under $clock_slew ps"
+        error "no gate of $gate_masters keeps the pins of [$gate getName] under $clock_slew ps"
     }
-    $buffer swapMaster [$db findMaster $chosen]
-    puts [format "macro %s: %s under %s, %.1f ps from its register leaf" \
-        [$macro getName] $chosen [$best getName] $chosen_gap]
+    $clock_pin disconnect
+    $clock_pin connect $chosen_net
+    $gate swapMaster [$db findMaster $chosen]
+    puts [format "macro clock gate %s (%d pins): %s on %s, %.1f ps from the registers of %s" \
+        [$gate getName] [llength $pins] $chosen [$chosen_net getName] $chosen_gap [$best getName]]
 }
 global_connect
 detailed_placement
@@ -374,14 +444,16 @@ set slow_corner [lindex [dict keys $timing_corners] 0]
 set register_mean [mean_clock_arrival clk $slow_corner]
 set worst_gap 0.0
 foreach macro $macros {
-    set pin [[$macro findITerm rclk] getName]
-    with_output_to_variable text [list report_arrival -scene $slow_corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no clock arrival at $pin"
+    foreach pin_name {rclk wclk} {
+        set pin [[$macro findITerm $pin_name] getName]
+        with_output_to_variable text [list report_arrival -scene $slow_corner -digits 3 $pin]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no clock arrival at $pin"
+        }
+        set gap [expr {($early + $late) / 2 - $register_mean}]
+        puts [format "macro clock %s: %+.1f ps from the register mean at %s" $pin $gap $slow_corner]
+        set worst_gap [expr {max($worst_gap, abs($gap))}]
     }
-    set gap [expr {($early + $late) / 2 - $register_mean}]
-    puts [format "macro clock %s: %+.1f ps from the register mean at %s" $pin $gap $slow_corner]
-    set worst_gap [expr {max($worst_gap, abs($gap))}]
 }
 if {$worst_gap > $::env(MACRO_CLOCK_GAP)} {
     error [format "a macro clock pin lies %.1f ps from the register mean, limit %s ps" $worst_gap $::env(MACRO_CLOCK_GAP)]

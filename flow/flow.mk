@@ -52,7 +52,8 @@ TIMING_CORNERS ?= slow SS fast FF
 CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 CTS_LEAF_REGIONS ?= 1
-MACRO_CLOCK_BUFFERS ?= BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Sizes offered to the macro clock gates, which stand where 2.0 had a leaf buffer for each macro
+MACRO_CLOCK_GATES ?= ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CLOCK_SLEW_LIMIT ?= 60
 MACRO_CLOCK_GAP ?= 40
 SETUP_MARGIN ?= 0
@@ -104,7 +105,7 @@ export FLOW_DIR TECH_DIR PLATFORM_DIR NETLIST SDC_FILES NUM_THREADS GRADE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_LENGTH FROZEN_CORE_WIDTH FROZEN_CORE_HEIGHT MACRO_CHANNEL MACRO_HALO SOUTH_SHARE MACRO_NAME_PATTERN
 export SPARE_GRID SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_HIGH_PINS
 export PLACE_DENSITY SCAN_CHAINS BUMP_PITCH BUMP_OFFSET_X BUMP_OFFSET_Y BUMP_WINDOW MACRO_POWER_MW M7_PAIRS M6_BAND_EVERY
-export PORT_BUFFER TIMING_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_REGIONS MACRO_CLOCK_BUFFERS CLOCK_SLEW_LIMIT MACRO_CLOCK_GAP SETUP_MARGIN HOLD_MARGIN
+export PORT_BUFFER TIMING_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_REGIONS MACRO_CLOCK_GATES CLOCK_SLEW_LIMIT MACRO_CLOCK_GAP SETUP_MARGIN HOLD_MARGIN
 export SLVT_TARGET SLVT_CTS_MARGIN SLVT_ROUTE_MARGIN ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS VIEWS_DIR VIEW_SDC DESIGN_NAME
 export RESULTS_DIR := $(PNR_DIR)
 export PNR_SETUP_HOOK
@@ -168,7 +169,7 @@ cts: $(PNR_DIR)/cts.odb
 
 $(PNR_DIR)/cts.inputs: $(PLACED_ODB) FORCE
 	$(call stamp,$@,$< $(SDC_FILES) $(COMMON_SCRIPTS) $(FLOW_DIR)/read_corners.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/vt_recover.tcl $(PNR_SETUP_HOOK),\
-	$(SLVT_TARGET) $(SLVT_CTS_MARGIN) $(PORT_BUFFER) $(TIMING_CORNERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_REGIONS) $(MACRO_CLOCK_BUFFERS) $(CLOCK_SLEW_LIMIT) $(MACRO_CLOCK_GAP) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(SLVT_TARGET) $(SLVT_CTS_MARGIN) $(PORT_BUFFER) $(TIMING_CORNERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_REGIONS) $(MACRO_CLOCK_GATES) $(CLOCK_SLEW_LIMIT) $(MACRO_CLOCK_GAP) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(RUN_PNR) $(FLOW_DIR)/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
@@ -253,6 +254,20 @@ include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/pictures.mk
 include $(FLOW_DIR)/activity.mk
 include $(FLOW_DIR)/shift_power.mk
+
+# MACRO CLOCK GATES
+# Enable slack of every macro clock gate, the macros' clock arrival and input hold
+# (scripts/macro_clock_gates.tcl) on a saved stage: GATE_STAGE=cts reads cts.odb with placement
+# wires, GATE_STAGE=routed reads eco.odb with the extracted parasitics of the last repair round.
+GATE_STAGE ?= cts
+GATE_DB = $(if $(filter cts,$(GATE_STAGE)),$(PNR_DIR)/cts.odb,$(PNR_DIR)/eco.odb)
+GATE_SPEF = $(if $(filter cts,$(GATE_STAGE)),,$(if $(shell grep -l 'eco: nothing to repair' $(PNR_DIR)/eco.log 2>/dev/null),$(PNR_DIR)/route.spef,$(PNR_DIR)/eco.spef))
+.PHONY: gate-report
+gate-report:
+	cd $(CURDIR) && GATE_DB=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) GATE_TABLE=$(PNR_DIR)/gates_$(GATE_STAGE).tsv \
+		taskset -c $(PNR_CPUS) $(PNR) -exit scripts/macro_clock_gates.tcl > $(PNR_DIR)/gates_$(GATE_STAGE).log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/gates_$(GATE_STAGE).log; exit 1; }
+	grep '^corner' $(PNR_DIR)/gates_$(GATE_STAGE).log
 
 # PATH CLASSES
 # Worst setup path of each class of the block (scripts/path_classes.tcl) on a saved stage:
