@@ -220,8 +220,10 @@ Memories
 Each bank holds two ``fakeregfile_64x64`` macros (8.36 x 28 um, 234 um2,
 all signal pins on the left edge on M4, power on M4 stripes). Both copies
 get the same write address and data, and each serves one read per cycle.
-``rclk`` and ``wclk`` are both tied to ``clk``. The write mask is tied to
-all ones.
+Up to release 3.0 ``rclk`` and ``wclk`` were both tied to ``clk``; from
+release 4.0 each runs through a clock gate of its own that passes only the
+edges on which the macro reads or writes (see Memory clock gating). The
+write mask is tied to all ones.
 
 The model shipped with the PDK has the wrong ports, so the simulations use
 our own model with the LEF's pins. When one address is read and written on
@@ -440,16 +442,18 @@ Clocking
 ``clk`` enters on the west and is built as a balanced tree of BUFx4 to
 BUFx12f buffers under a BUFx16f root.
 
-The macros' clock pins are taken off the tree builder. After the register
-tree is built, each macro gets a leaf buffer of its own, driven from the
+The macros' clock pins are taken off the tree builder. Up to release 3.0,
+after the register tree was built, each macro got a leaf buffer of its own, driven from the
 input net of the nearest register leaf buffer and placed beside the
 macro's clock pins, just outside the halo. The two clock pins of a macro
 load about 50 fF, and a register leaf buffer would reach about 92 ps of
-slew with that load. The flow sizes each macro buffer, from BUFx6f to
+slew with that load. The flow sized each macro buffer, from BUFx6f to
 BUFx16f, to the size whose arrival lies closest to that of the registers
-under the same parent while the slew stays under 60 ps. It stops if any
-macro clock pin lies more than 40 ps from the mean register arrival at
-SS, because a macro clocked far from its registers costs hold buffers on
+under the same parent while the slew stays under 60 ps. From release 4.0
+the 32 macro clock gates stand in the buffers' place, one beside each
+clock pin (see Memory clock gating, Clock tree at the macros). The flow
+stops if any macro clock pin lies more than 40 ps from the mean register
+arrival at SS, because a macro clocked far from its registers costs hold buffers on
 every input or setup on every read.
 
 ``ring_clk`` has a small tree of its own in the west. The two clocks are
@@ -1421,3 +1425,168 @@ the same two macros, which leaves 0.8 points to the limit. The flow's
 analysis on the placed design is the more pessimistic of the two, as in
 2.0 (``doc/compact/ir_report.rst`` has S10's maps and the current of
 each site).
+
+
+Memory clock gating
+===================
+
+Release 4.0 stops each macro's clocks in the cycles in which that macro
+neither reads nor writes. It applies to the whole family: ``prf`` and
+``prf_937`` on the frozen 2.0 outline, and ``prf_compact`` on its 3.0
+outline. The interface is unchanged: the ports, their timing budgets and
+every cycle of behaviour at the ports are those of release 2.0 (and, for
+the derivative, of 3.0). Only the clock network inside the block changes.
+
+Why
+---
+
+The macro's Liberty view charges 1.345 pJ for every edge on ``rclk`` and
+on ``wclk``, whatever ``ren_in`` and ``wen_in`` say. In 2.0 both pins of
+all sixteen macros run on ``clk`` in every cycle:
+
+    16 macros x 2 pins x 2 edges x 1.345 pJ x 800 MHz = 68.9 mW
+
+This is the largest part of the block's power at the workload (148.1 mW
+for ``prf`` in run S9, 145.1 mW for ``prf_compact`` in S10). The 3 mW a
+macro of the Limits table is added on top and does not change.
+
+Gates and enables
+-----------------
+
+Every macro clock pin has a clock gate of its own, an ICG cell behind
+``prf_clock_gate`` in ``prf_bank``: 32 gates in all.
+
+=============  =====================================  =====================
+gate           enable (before the shift forcing)       source
+=============  =====================================  =====================
+``wclk``,      the bank's write enable, the signal     W1 registers
+both copies    that drives ``wen_in``
+``rclk``,      any ``contender`` bit of the bank       bank queue registers
+copy 0         queue set
+``rclk``,      two or more ``contender`` bits set      bank queue registers
+copy 1
+=============  =====================================  =====================
+
+The read gates take their enables from the ``contender`` registers alone,
+ahead of the age compare. The signals that drive ``ren_in`` (``|first``
+and ``|second``) end the arbitration, which closes the SC and AR loop, the
+block's critical path at 937.5 MHz, and a gate needs its enable before
+the clock reaches its own pin, a gate delay and a wire ahead of the
+macro's (design review, row 26). The oldest contender is always first and
+a second contender always second, so the two enables equal the reads:
+the early enable costs no saving. ``ren_in`` and ``wen_in`` stay the
+macros' own enables, so an edge that reached a macro with its enable low
+would change nothing.
+
+One write gate per bank for both copies would save eight gates, but an
+ICGx5 cannot drive both copies' ``wclk`` pins, 28 um apart, within the
+60 ps clock slew limit (117 ps at SS in the first trial), so each copy has
+its own.
+
+The bank output registers stay on the free-running clock. Their value
+changes only on the cycle after a read, and gating them by the copy's
+read enable of the previous cycle would save the clock power of 1,024
+flops, about 1 to 2 mW. It would also cost 16 gates and 16 enable
+registers of the product's 19 um2 of room under the floorplan check's
+48.5% (design review, row 29), and, since sign-off's shift mode holds
+``scan_en`` at 1 where an ICG passes no edge in the timer, it would take
+the shift timing of those 1,024 scan flops out of sign-off (row 30). They
+are therefore left ungated, and the power target is met without them.
+
+Shift and capture
+-----------------
+
+The macros take no part in scan. While ``scan_en`` is high every macro
+gate's enable is forced low (``bank_run``, one inverter shared by a
+bank's four gates) and the test enables are tied low, so in shift the
+macros draw no clock power and keep their contents: 2.0 wrote them with
+whatever the W1 registers held while the chains shifted. In capture
+(``scan_en`` low, ``test_mode`` high) the gates follow their functional
+enables, taken from the registers that the chains loaded, as in function.
+The gates of the W1 to W5 registers still take ``scan_en`` on their test
+enables.
+
+In sign-off's shift mode ``scan_en`` is held at 1, so the macro gates'
+enables are constant 0 and the timer propagates no clock to the macros'
+pins there: the macros have no shift-mode checks, which matches their
+part in shift.
+
+Clock tree at the macros
+------------------------
+
+In 2.0 each macro had a leaf buffer, sized from BUFx6f to BUFx16f and
+balanced with the register leaves (see Clocking). The gates take the
+buffers' place. Before the tree is built the flow takes the gates' clock
+pins off the core clock net. Afterwards each gate stands beside its pin,
+just outside the halo, and takes the net and size (LVT ICGx2 to ICGx5)
+whose arrival at the macro pin lies closest to the registers of the
+nearest register leaf, within the 60 ps slew limit: the leaf's input net
+or a net one or two buffers above it, since a gate is slower than a
+buffer. The stage stops if any macro clock pin lies more than 40 ps from
+the register mean at SS. The macros' input hold (about 50 ps at every
+corner on the derated typical view) is repaired as before.
+
+Timing of the enables
+---------------------
+
+A gate's enable is due at the gate's clock pin, a gate delay and a wire
+ahead of the macro's pin, and the ICG's own setup (about 75 ps for an
+ICGx5 at SS) comes on top. The enables start at registers and pass a few
+gates: the write enables an AND of the W1 valid and one tag bit, the read
+enables an OR (copy 0) or a two-of-``QUEUE_DEPTH`` (copy 1) of the
+``contender`` bits, each then ANDed with ``bank_run``. ``scan_en`` also
+reaches every gate, but the tester moves it only with the clocks
+stopped, and sign-off's functional mode holds it at 0.
+
+``make gate-report`` (``scripts/macro_clock_gates.tcl``) reads a saved
+stage with propagated clocks and gives, for every gate, the enable's
+setup and hold slack from the registers, the macro pin's clock arrival
+against the register mean and its slew. On the layouts of trials M1
+(product, closed at 937.5 MHz) and M2 (derivative, 800 MHz), in the run
+record "Trials M1 and M2: memory clock gating":
+
+========================  ==================  ==================  ==================
+figure                    M1 after the tree   M1 routed           M2 routed
+========================  ==================  ==================  ==================
+enable setup at SS        +382.4 ps           +190.3 ps           +374.1 ps
+enable hold at FF         +91.8 ps            +97.8 ps            +102.9 ps
+macro pins from the       within 30.3 ps      within 39.1 ps      within 19.0 ps
+register mean at SS
+macro pin slew at SS      up to 54.9 ps       up to 55.1 ps       up to 54.2 ps
+macro input hold at FF    +15.2 ps            +26.5 ps            +26.3 ps
+========================  ==================  ==================  ==================
+
+The setup figures of M1 are at 937.5 MHz; at 800 MHz each gains 184 ps.
+No enable comes near the SC and AR loop, so the speed grade keeps every
+gate.
+
+Power
+-----
+
+A macro's clock now runs only in the cycles in which it reads or writes.
+In the workload each write port writes in 75% of cycles, to one of its
+two banks, so a bank is written in about 37.5% of cycles, and at most 12
+of the 16 copies read in a cycle, fewer where reads are forwarded or
+merged. The plan's estimate was a saving of about 21.5 mW on the write
+clocks and at least 8.6 mW on the read clocks at 800 MHz, about 20% of
+``power_mw``. Sign-off's power check on the trial layouts (``signoff run
+--only power``, the workload of the locked testbench on the final
+netlist) read:
+
+===============  ==========  ==========  ======  ========  ==============
+level            released    trial       share   target    macro part
+===============  ==========  ==========  ======  ========  ==============
+``prf_937``      173.2 mW    124.8 mW    72.0%   147.2 mW  140.0 to
+                 (S9)        (M1)                          91.1 mW
+``prf_compact``  145.1 mW    103.3 mW    71.2%   123.3 mW  119.6 to
+                 (S10)       (M2)                          77.9 mW
+===============  ==========  ==========  ======  ========  ==============
+
+The macro part includes the 3 mW a macro of the Limits table (3.52 mW at
+937.5 MHz), which gating does not change. The target is the change's own,
+85% of the released ``power_mw`` at the workload: 125.9 mW for ``prf``,
+147.2 mW for ``prf_937`` and 123.3 mW for ``prf_compact``. It is not a
+locked limit; sign-off's ``power_mw`` measures it, each release run
+records it, and the README gives each level's figure against it. Idle
+power (clock running, no request, no writeback) comes from the idle
+sign-off configurations on the same layout (``make idle-power``).

@@ -47,9 +47,12 @@ C4     ECO                     +53.6     0        +10.4     2,480     0      not
 C5     ECO                     +19.1     0        +14.7     2,163     0      not counted      c01-c05-compact-trials.rst
 S10    whole run, derivative   +19.6     0        +14.7     2,163     0      11,629           s10-release-3.0.rst
 3.0    release run on S10      +19.6     0        +14.7     -         0      11,629           s10-release-3.0.rst
+M1     ECO, 937.5 MHz, gated   +15.1     0        +15.3     not read  0      not counted      m01-m02-clock-gating-trials.rst
+M2     ECO, derivative, gated  +22.1     0        +13.5     not read  0      not counted      m01-m02-clock-gating-trials.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
 
 From C1 on the rows are the compact derivative at 800 MHz, and overflow is the count
 of gcell edges over the adjusted capacity that the route stage prints. C1 and C2
 give the setup after the global route's repair and the detailed route, C3 to C5
 after the ECO stage. C1's hold is the one after the global route's repair.
+M1 is the product of release 4.0 at 937.5 MHz and M2 the derivative of 4.0.
