@@ -27,6 +27,7 @@ include tools/lockstep.mk
 include flow/flow.mk
 include flow/metal_eco.mk
 include flow/eco_checks.mk
+include flow/idle_power.mk
 include formal/model.mk
 
 .PHONY: all test bench early placed-sims signoff clean
@@ -90,7 +91,7 @@ signoff: final
 	wait $$grade || status=1; cat $(BUILD)/signoff_prf_$(GRADE).log; \
 	wait $$base || status=1; cat $(BUILD)/signoff_prf.log; \
 	$(MAKE) check-floorplan-final check-gds check-shift check-xprop check-views || status=1; \
-	$(MAKE) lockstep equivalence-release || status=1; \
+	$(MAKE) lockstep lockstep-fails equivalence-final || status=1; \
 	$(MAKE) signoff-eco ECO=eco/drill SIGNOFF_FLAGS='$(ECO_SIGNOFF_FLAGS)' || status=1; \
 	exit $$status
 endif

@@ -29,6 +29,10 @@ the "covered by" column gives the run that settled each one. Rows 49 to 52 are
 rows 22 to 25 of the architecture's review of the compact derivative's
 plan (architecture, section "Compact derivative (release 3.0)"), and their
 sign-off results come from run S10 (``runs/s10-release-3.0.rst``).
+Rows 53 to 58 are rows 26 to 31 of the architecture's readings of the
+memory clock gating plan (architecture, section "Memory clock gating for
+power (release 4.0)"); their trial figures come from trials M1 and M2
+(``runs/m01-m02-clock-gating-trials.rst``).
 
 Testbench runs are named by their ``+test`` argument. All runs named
 below pass in the sign-off testbench check, with 12 operands per cycle in
@@ -632,3 +636,75 @@ check marked "not run yet" has not produced a result.
        blocks 66% of the core width and leaves 950 of 2,908 tracks. The
        derivative's integration notes (Power) give each site's current
        and drop from run S10.
+   * - 53
+     - A read gate enabled by the signal that drives ``ren_in`` (``|first``
+       or ``|second``) waits for the end of the age compare, which closes
+       the SC and AR loop with 7.4 ps to spare at 937.5 MHz. A gate needs
+       its enable a gate delay and a wire ahead of the macro's pin, so
+       every read gate would fail at 937.5 MHz, and leaving them out loses
+       most of the read clocks' saving.
+     - serious
+     - The read gates open on the ``contender`` registers ahead of the age
+       compare: copy 0 when any entry contends, copy 1 when two or more
+       do. ``ren_in`` stays the exact enable. The oldest contender is
+       always first and a second contender always second, so the enables
+       equal the reads and cost no saving (specification, Memory clock
+       gating, Gates and enables).
+     - ``make gate-report`` on trial M1: every read gate's enable +190.3 ps
+       or more at SS and 937.5 MHz after routing (+382.4 ps after the
+       tree). The lock-step faults ``read_gate_from_other_copy`` (product
+       and derivative) and the sign-off fault
+       ``tests/cases/faults/read_gate_from_other_copy.patch`` must fail.
+   * - 54
+     - No locked limit bounds ``power_mw``, so a build that kept the macro
+       clocks free-running would still end ``SIGNOFF PASS``.
+     - serious (not adopted as proposed)
+     - The power targets are the change's own and stay out of the locked
+       limits: the specification (Memory clock gating, Power) gives them,
+       each release run records ``power_mw`` with ``--record``, and the
+       record check then holds later runs to it within 2%. The README's
+       table gives each level's figure against its target.
+     - ``runs/signoff.csv`` written by the release runs of 4.0; README
+       table of release 4.0
+   * - 55
+     - Idle power "from the project's own power run" would be a second
+       power check beside sign-off's.
+     - moderate
+     - Idle power comes from sign-off configurations on the same layout
+       with a bench window of their own (``signoff/prf-idle.toml``,
+       ``prf_937-idle.toml``, ``prf_compact-idle.toml``, ``make
+       idle-power``), as the shift-power configurations do
+       (``doc/idle_power.rst``).
+     - the idle configurations on the rebuilt 2.0 and 3.0 layouts (130.6,
+       152.7 and 129.6 mW) and on the 4.0 layouts; ``make
+       check-idle-bench`` with its two faulty copies
+   * - 56
+     - The product starts at 48.42% of its frozen core and the floorplan
+       check allows 48.50%, about 19 um2 of growth; 48 gates, 16 delayed
+       enable registers and 32 forcing gates would take about 21 um2.
+     - serious
+     - The enables come from existing registers, the shift forcing is one
+       inverter a bank, and the bank output registers are left ungated:
+       32 gates and their enable logic, checked on the first synthesis.
+     - the floorplan check on the first product synthesis with gates:
+       start 48.38% (2.0: 48.42%), 48,918 cells and 10,762.2 um2 against
+       2.0's 48,980 and 10,771.9 um2; in CI at every landing
+   * - 57
+     - If the bank output registers were gated, sign-off's shift mode, which
+       holds ``scan_en`` at 1 where an ICG passes no edge in the timer,
+       would no longer time the chain segments of their 1,024 scan flops.
+     - moderate
+     - The bank output registers stay on the free-running clock, so
+       sign-off's shift mode times them as in 2.0 (specification, Memory
+       clock gating, Gates and enables).
+     - sign-off slack in shift mode on trials M1 and M2 (pass), and the
+       shift simulation through every chain on the final netlists
+   * - 58
+     - At placement the clocks are ideal, so a gate's enable check shows
+       none of the 30 to 40 ps that the gate's earlier clock takes from it.
+     - moderate
+     - The enable checks are judged after the clock tree and after routing,
+       with propagated clocks, at both grades (``make gate-report``).
+     - ``make gate-report`` on trial M1 after the tree (+382.4 ps at
+       937.5 MHz) and routed (+190.3 ps at 937.5 MHz, +374.3 ps at
+       800 MHz), and on trial M2 routed (+374.1 ps at 800 MHz)

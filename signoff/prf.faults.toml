@@ -51,3 +51,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/core_quiet_too_long.patch"
 fails = "bench"
+
+# FAULTS OF RELEASE 4.0
+# A macro's read clock gate opened by the other copy's enable, so lone reads of copy 0 are lost.
+[[fault]]
+patch = "tests/cases/faults/read_gate_from_other_copy.patch"
+fails = "bench"

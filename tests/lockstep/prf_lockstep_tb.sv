@@ -1,11 +1,11 @@
 // Lock-step test of the prf RTL against the RTL of a release under one stream of traffic.
-// LOCKSTEP_REFERENCE names the release's renamed top (release 1.1 by default), and
+// LOCKSTEP_REFERENCE names the release's renamed top (release 2.0 by default), and
 // LOCKSTEP_DEPTH_LIMIT_MAX the largest queue-depth limit that both designs store, whose
 // acknowledges the run must see (1 to 6 by default).
 `timescale 1ns / 1ps
 
 `ifndef LOCKSTEP_REFERENCE
-`define LOCKSTEP_REFERENCE rel11_prf
+`define LOCKSTEP_REFERENCE rel20_prf
 `endif
 `ifndef LOCKSTEP_DEPTH_LIMIT_MAX
 `define LOCKSTEP_DEPTH_LIMIT_MAX 6
@@ -28,7 +28,7 @@ module prf_lockstep_tb;
   localparam logic [1:0] COMMAND_REPLY = 2'd2;
   localparam logic [1:0] COMMAND_ACK = 2'd3;
 
-  typedef enum {SPREAD, HOT, DUPLICATE, FORWARD, MIXED} mode_t;
+  typedef enum {SPREAD, HOT, DUPLICATE, FORWARD, ONE_ADDRESS, MIXED} mode_t;
   typedef enum {CORE_ALONE, RING_ALONE, BOTH} reset_kind_t;
 
   int     seed = 1;
@@ -160,7 +160,8 @@ module prf_lockstep_tb;
   end
 
   string required [$] = '{"bank conflict", "duplicate same edge", "duplicate one edge apart",
-                          "forward same edge", "forward edge before", "wrong owner writeback",
+                          "forward same edge", "forward edge before", "read again next edge",
+                          "write again next edge", "write after read next edge", "wrong owner writeback",
                           "core reset alone", "ring reset alone", "both resets", "CTRL 0",
                           "CTRL 1", "CTRL 2", "CTRL 3"};
 
@@ -234,9 +235,13 @@ module prf_lockstep_tb;
     last_written_tags = written_tags;
     written_tags.delete();
     for (int w = 0; w < WRITE_PORTS; w++) begin
+      logic [8:0] tag = wb_tag[9*w +: 9];
       if (wb_valid[w] && core_up_edges >= 3) begin
-        if (wb_tag[9*w+7 +: 2] == 2'(w)) begin
-          written_tags.push_back(wb_tag[9*w +: 9]);
+        if (tag[8:7] == 2'(w)) begin
+          // accepted_tags still holds the requests of the edge before
+          if (tag inside {last_written_tags}) seen["write again next edge"]++;
+          if (tag inside {accepted_tags}) seen["write after read next edge"]++;
+          written_tags.push_back(tag);
           writebacks_by_port[w]++;
         end else begin
           seen["wrong owner writeback"]++;
@@ -259,6 +264,9 @@ module prf_lockstep_tb;
           break;
         end
       end
+      foreach (last_accepted_tags[i]) begin
+        if (last_accepted_tags[i] == tag && last_accepted_ports[i] == p) seen["read again next edge"]++;
+      end
       foreach (written_tags[i]) if (written_tags[i] == tag) seen["forward same edge"]++;
       foreach (last_written_tags[i]) if (last_written_tags[i] == tag) seen["forward edge before"]++;
       if (!(tag inside {bank_tags[tag[8:6]]})) bank_tags[tag[8:6]].push_back(tag);
@@ -270,6 +278,76 @@ module prf_lockstep_tb;
       if (bank_tags[b].size() > 2) seen["bank conflict"]++;
     end
   endfunction
+
+  // MACRO CLOCKS OF THE CURRENT RTL
+  // The gates open on exactly the macros' reads and writes, so every edge at rclk or wclk must
+  // come with ren_in or wen_in high, and every cycle with the enable high must have its edge.
+  // Nothing else inside either design is looked at. An edge and its enable are taken at the
+  // edge and judged at the falling core clock, so that the cycle count is exact.
+  int     gating_errors = 0;
+  bit     gating_armed = 1'b0;         // set when hold first falls after the first reset
+  longint read_edges [BANKS][2];
+  longint write_edges [BANKS][2];
+
+  initial begin
+    foreach (read_edges[b, c]) read_edges[b][c] = 0;
+    foreach (write_edges[b, c]) write_edges[b][c] = 0;
+  end
+
+  function automatic void gating_error(string what);
+    gating_errors++;
+    if (gating_errors <= SHOWN) $display("GATING %s (at %.3f ns)", what, $realtime);
+    if (gating_errors == SHOWN + 1) $display("GATING further errors are counted, not shown");
+  endfunction
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_macro_bank
+    for (genvar c = 0; c < 2; c++) begin : g_macro_copy
+      bit read_edge = 1'b0;
+      bit read_edge_enabled = 1'b0;
+      bit read_due = 1'b0;
+      bit write_edge = 1'b0;
+      bit write_edge_enabled = 1'b0;
+      bit write_due = 1'b0;
+
+      always @(posedge u_current.g_bank[b].u_bank.g_copy[c].u_sram.u_macro.rclk) begin
+        read_edge = 1'b1;
+        read_edge_enabled = u_current.g_bank[b].u_bank.g_copy[c].u_sram.u_macro.ren_in === 1'b1;
+      end
+
+      always @(posedge u_current.g_bank[b].u_bank.g_copy[c].u_sram.u_macro.wclk) begin
+        write_edge = 1'b1;
+        write_edge_enabled = u_current.g_bank[b].u_bank.g_copy[c].u_sram.u_macro.wen_in === 1'b1;
+      end
+
+      always @(posedge clk) begin
+        read_due = u_current.g_bank[b].u_bank.g_copy[c].u_sram.u_macro.ren_in === 1'b1;
+        write_due = u_current.g_bank[b].u_bank.g_copy[c].u_sram.u_macro.wen_in === 1'b1;
+      end
+
+      always @(negedge clk) begin
+        if (gating_armed) begin
+          if (read_edge) read_edges[b][c]++;
+          if (write_edge) write_edges[b][c]++;
+          if (read_edge && !read_edge_enabled) begin
+            gating_error($sformatf("core cycle %0d rclk bank %0d copy %0d edge with ren_in low", core_cycles, b, c));
+          end
+          if (read_due && !read_edge) begin
+            gating_error($sformatf("core cycle %0d rclk bank %0d copy %0d no edge with ren_in high", core_cycles, b, c));
+          end
+          if (write_edge && !write_edge_enabled) begin
+            gating_error($sformatf("core cycle %0d wclk bank %0d copy %0d edge with wen_in low", core_cycles, b, c));
+          end
+          if (write_due && !write_edge) begin
+            gating_error($sformatf("core cycle %0d wclk bank %0d copy %0d no edge with wen_in high", core_cycles, b, c));
+          end
+        end
+        read_edge = 1'b0;
+        write_edge = 1'b0;
+        read_due = 1'b0;
+        write_due = 1'b0;
+      end
+    end
+  end
 
   // RING SIDE COMPARE
   int ring_cycles = 0;
@@ -391,13 +469,16 @@ module prf_lockstep_tb;
   logic [8:0] driven_requests [$];
   logic [8:0] last_driven_requests [$];
   logic [8:0] duplicate_pool [$];
+  logic [8:0] address_pool [$];           // tags read and written back to back
 
   function automatic void pick_mode();
-    mode = mode_t'($urandom_range(4));
+    mode = mode_t'($urandom_range(5));
     request_load = $urandom_range(40, 100);
     writeback_load = $urandom_range(30, 100);
     hot_banks[0] = $urandom;
     hot_banks[1] = $urandom;
+    address_pool.delete();
+    repeat ($urandom_range(1, 2)) address_pool.push_back(9'($urandom));
   endfunction
 
   function automatic logic [8:0] any_of(logic [8:0] tags [$]);
@@ -416,6 +497,7 @@ module prf_lockstep_tb;
         if (pick < 35) return any_of(driven_writes);
         if (pick < 70) return any_of(last_driven_writes);
       end
+      ONE_ADDRESS: if (pick < 75) return any_of(address_pool);
       default: ;
     endcase
     return 9'($urandom);
@@ -430,6 +512,9 @@ module prf_lockstep_tb;
       logic [8:0] tag;
       if (mode == HOT && hot_banks[0][2:1] == 2'(w) && $urandom_range(1)) bank = hot_banks[0];
       tag = preload ? 9'(128 * w + index) : {bank, entry};
+      if (!preload && mode == ONE_ADDRESS && $urandom_range(99) < 75) begin
+        foreach (address_pool[i]) if (address_pool[i][8:7] == 2'(w)) tag = address_pool[i];
+      end
       if (!preload && $urandom_range(999) == 0) tag[8:7] = 2'(w + 1);
       wb_valid[w] = preload || $urandom_range(99) < writeback_load;
       wb_tag[9*w +: 9] = tag;
@@ -444,7 +529,7 @@ module prf_lockstep_tb;
     duplicate_pool.delete();
     repeat ($urandom_range(1, 3)) duplicate_pool.push_back(9'($urandom));
     for (int p = 0; p < PORTS; p++) begin
-      mode_t port_mode = (mode == MIXED) ? mode_t'($urandom_range(3)) : mode;
+      mode_t port_mode = (mode == MIXED) ? mode_t'($urandom_range(4)) : mode;
       logic [8:0] tag = request_tag(port_mode);
       req_valid[p] = reads && !hold_last[p] && $urandom_range(99) < request_load;
       req_tag[9*p +: 9] = tag;
@@ -540,8 +625,10 @@ module prf_lockstep_tb;
 
   // VERDICT
   task automatic verdict();
-    string missing [$];
-    string counts = "";
+    string  missing [$];
+    string  counts = "";
+    longint read_total = 0;
+    longint write_total = 0;
 
     foreach (required[i]) begin
       if (!seen.exists(required[i])) seen[required[i]] = 0;
@@ -554,15 +641,24 @@ module prf_lockstep_tb;
     foreach (writebacks_by_port[w]) begin
       if (writebacks_by_port[w] == 0) missing.push_back($sformatf("writeback on port %0d", w));
     end
+    foreach (read_edges[b, c]) begin
+      if (read_edges[b][c] == 0) missing.push_back($sformatf("rclk edge at bank %0d copy %0d", b, c));
+      if (write_edges[b][c] == 0) missing.push_back($sformatf("wclk edge at bank %0d copy %0d", b, c));
+      read_total += read_edges[b][c];
+      write_total += write_edges[b][c];
+    end
     $display("TRAFFIC requests %0d, writebacks %0d%s", requests_by_port.sum(), writebacks_by_port.sum(),
              counts);
 
-    if (mismatches != 0) begin
-      $display("LOCKSTEP FAIL seed %0d: %0d mismatches in %0d core and %0d ring cycles", seed, mismatches,
-               core_cycles, ring_cycles);
-      $error("the designs differ");
+    $display("CLOCKS %0d rclk and %0d wclk edges at the 16 macros of the current RTL in %0d core cycles",
+             read_total, write_total, core_cycles);
+
+    foreach (missing[i]) $display("LOCKSTEP MISSING %s", missing[i]);
+    if (mismatches != 0 || gating_errors != 0) begin
+      $display("LOCKSTEP FAIL seed %0d: %0d mismatches and %0d gating errors in %0d core and %0d ring cycles", seed,
+               mismatches, gating_errors, core_cycles, ring_cycles);
+      $error("the designs differ or a macro clock is wrong");
     end else if (missing.size() != 0) begin
-      foreach (missing[i]) $display("LOCKSTEP MISSING %s", missing[i]);
       $display("LOCKSTEP FAIL seed %0d: %0d traffic classes never seen", seed, missing.size());
       $error("traffic classes missing");
     end else begin
@@ -607,6 +703,7 @@ module prf_lockstep_tb;
       end
     join_any
     disable first_hold_fall;
+    gating_armed = 1'b1;
 
     // Every register is written once, so that no read returns unknown data
     for (int index = 0; index < 128; index++) begin

@@ -1,0 +1,1 @@
+s/\.enable      (write_enable & bank_run),/.enable      (bank_run),/
