@@ -993,9 +993,19 @@ line                                   effect
 A ``SOURCE`` is either ``INSTANCE/PIN``, the net on that pin of the base
 database, or the ``NAME`` of an earlier gate, its output. Pins are named
 by instance because synthesis names its instances stably from run to
-run, while repair and buffering rename nets. A register's data pin
-(``.../D``) names the register's present next-state function, even where
-hold buffers stand in front of it.
+run of one RTL, while repair and buffering rename nets. A register's data
+pin (``.../D``) names the register's present next-state function, even
+where hold buffers stand in front of it.
+
+A change of the RTL anywhere renumbers the synthesized instances, so a
+change list is re-derived for each new base netlist.
+``scripts/eco_signals.py`` finds, for each instance pin of the old list, a
+pin of the new base whose net computes the same function of the ports and
+register outputs (matched by name): it simulates both netlists' cones with
+the cells' Liberty functions, and confirms each match on every input
+combination where the cones have 20 inputs or fewer, and on 65,536 random
+vectors otherwise. The ECO's own equivalence proof then covers the whole
+list. The drill's list was re-derived so for release 4.0.
 
 
 Technology set-up
