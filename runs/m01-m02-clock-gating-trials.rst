@@ -45,8 +45,9 @@ did not::
     g_bank[0].u_bank.u_write_gate.u_icg ICGx5_ASAP7_75t_L on clknet_3_3_0_clk: arrival 262.3 ps against 260.0, slew 117.4 ps
 
 Each copy therefore got a write gate of its own (32 gates), which passed.
-Every gate is an LVT ICGx5. On M1 eight gates stand on a register leaf's
-input net and 24 one level above it.
+Every gate is an LVT ICGx5. On M1, 4 gates stand on the input net of the
+register leaf nearest their pin and 28 on the net one buffer above it; on
+M2 all 32 stand one buffer above.
 
 Enables, clock arrival and hold
 -------------------------------
@@ -131,9 +132,13 @@ estimate of about 30 mW at 800 MHz, because the workload forwards and merges
 reads, so fewer than 12 copies read in a cycle. The 2.0 and 3.0 columns of
 slack, drop, slew and skew are the release records' (S9, S10).
 
-M1's port register skew rose from 15.2 to 38.0 ps (sign-off's limit passes).
-Its gates took nets one level above the leaves, which adds their wire to
-those nets; this was not traced further.
+M1's port register skew rose from 15.2 to 38.0 ps (sign-off's limit passes),
+and sign-off's mean clock arrival at the registers from 245.9 to 264.0 ps at
+SS, while the tree builder's own latency moved by 5 ps (250.7 to 271.0 ps
+against 245.7 to 267.4 ps). M2's mean stayed where 3.0's was (248.8 against
+249.4 ps). The cause was not traced: the gates add a wire from the register
+tree to each macro pin, twice as many as 2.0's macro buffers, and the later
+repair rounds add buffers of their own.
 
 The 800 MHz grade of M1 and the remaining checks are judged by the whole
 pre-release runs that follow.
