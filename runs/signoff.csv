@@ -61,17 +61,17 @@ prf_compact,bench_cycles,1509
 prf_compact,bench_operands_per_cycle,12
 prf_compact,bench_workload_end_ns,1874.38
 prf_compact,bench_workload_start_ns,374.375
-prf_compact,cell_area_um2,7883.68
+prf_compact,cell_area_um2,7984.37
 prf_compact,core_area_um2,21654.6
 prf_compact,die_area_um2,21818.2
 prf_compact,die_aspect,1.5963
 prf_compact,excepted_endpoints,1946
 prf_compact,exceptions,22
-prf_compact,hold_slack_ns,0.01466
+prf_compact,hold_slack_ns,0.014867
 prf_compact,max_delays_ns,1.25
 prf_compact,period_ns,10
-prf_compact,power_mw,145.104
-prf_compact,setup_slack_ns,0.019552
-prf_compact,synth_cells,40043
-prf_compact,timed_endpoints,39234
-prf_compact,wire_length_um,676400
+prf_compact,power_mw,103.328
+prf_compact,setup_slack_ns,0.022798
+prf_compact,synth_cells,40304
+prf_compact,timed_endpoints,36994
+prf_compact,wire_length_um,682959
