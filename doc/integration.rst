@@ -249,6 +249,60 @@ levels. The macro's power comes from a typical-only view, so the power
 and drop figures are estimates.
 
 
+Clock gating of the macros (release 4.0)
+========================================
+
+From release 4.0 every macro clock pin has a clock gate of its own inside
+the block, which passes only the edges on which that macro reads or
+writes (specification, Memory clock gating). Nothing changes at the
+ports: the pins, their edges and layers, the timing budgets and every
+cycle of behaviour are those of 2.0. The lock-step test compares the 4.0
+RTL with the 2.0 RTL at every output in every cycle in which it carries
+meaning, the locked testbench passes on the 4.0 RTL and netlists at both
+grades, and the final netlist is proved equal to the 4.0 RTL.
+
+In shift the macros take no part in scan. Their gates are held off while
+``scan_en`` is high, so the macros draw no clock power and keep their
+contents through a scan load and unload. In 2.0 they were written with
+whatever the writeback registers held while the chains shifted. In
+capture (``scan_en`` low) the gates follow their functional enables,
+which come from the registers that the chains loaded, so a macro reads
+or writes in a capture cycle exactly when the loaded state asks for it.
+
+=====================  ===============  ===============  ==============
+power                  grade            2.0              4.0
+=====================  ===============  ===============  ==============
+workload               800 MHz          148.1 mW         106.7 mW
+workload               937.5 MHz        173.2 mW         124.8 mW
+idle                   800 MHz          130.6 mW         61.4 mW
+idle                   937.5 MHz        152.7 mW         71.6 mW
+shift, alternating     10 ns            76.8 mW          68.6 mW
+=====================  ===============  ===============  ==============
+
+Each figure is sign-off's power at TT, with the macros' allowance of 3 mW
+each (3.52 mW at 937.5 MHz) included; they rest on the macro's
+typical-only view and are estimates. The workload figures of 2.0 are run
+S9's, those of 4.0 come from the layout of trial M1
+(``runs/m01-m02-clock-gating-trials.rst``). Idle is the block with the
+clock running, both domains out of reset and the settings taken, and no
+request, writeback or ring word (``make idle-power``,
+``doc/idle_power.rst``); the 2.0 figures were measured on the rebuilt 2.0
+layout. In shift the drop on the alternating pattern is 0.72% on VDD and
+0.65% on VSS (2.0: 0.82% and 0.74%).
+
+The views are rebuilt from the 4.0 layout, and the clock figures move.
+At SS the mean arrival of ``clk`` at the registers is 264.0 ps (2.0:
+245.9 ps), 201.2 ps at TT (183.5 ps) and 166.1 ps at FF (148.5 ps), and
+the Liberty model's clock tree arcs from a sharp edge run from 223.3 to
+304.8 ps at SS, 167.3 to 242.2 ps at TT and 135.6 to 208.2 ps at FF. The
+chip's tree must therefore reach the block's ``clk`` pin about 18 ps
+earlier than for 2.0, and the hand-off constraints' port delays, which
+count from the mean, grow by the same amount (requests ``-max`` 944.0 ps
+at 800 MHz and 843.9 ps at 937.5 MHz). The budgets themselves are
+unchanged. The macros' own pins lie within 40 ps of the register mean at
+SS.
+
+
 Views
 =====
 

@@ -182,6 +182,37 @@ must be shared between the levels, which leaves the chip's grid little
 of it.
 
 
+Clock gating of the macros (release 4.0)
+========================================
+
+Release 4.0 gates the derivative's macro clocks as it does the product's
+(``doc/integration.rst``, Clock gating of the macros; specification,
+Memory clock gating). Nothing changes at the ports: pins, budgets and
+every cycle of behaviour are those of 3.0, which the lock-step test
+against 2.0 under the drill's change list and the locked testbench
+check. In shift the macros draw no clock and keep their contents; in
+capture their gates follow the loaded state.
+
+=====================  ===============  ==============
+power                  3.0              4.0
+=====================  ===============  ==============
+workload               145.1 mW         103.3 mW
+idle                   129.6 mW         60.3 mW
+shift, alternating     67.0 mW          58.4 mW
+=====================  ===============  ==============
+
+The workload figures are sign-off's of runs S10 and S12, idle comes from
+``make idle-power VARIANT=compact`` (3.0 measured on its rebuilt layout)
+and shift from ``make shift-power VARIANT=compact``; all include the
+macros' allowance of 3 mW each and are estimates. At the workload the drop
+is 1.47% on VDD and 1.52% on VSS (3.0: 2.05% and 2.18%), in shift 0.85%
+and 0.89%.
+
+The views are rebuilt from the 4.0 layout. The mean arrival of ``clk`` at
+the registers stays within 1 ps of 3.0's (248.8 ps at SS, 188.1 ps at TT
+and 154.0 ps at FF in run S12), so the chip's tree needs no change.
+
+
 Views
 =====
 
