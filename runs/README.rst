@@ -49,10 +49,14 @@ S10    whole run, derivative   +19.6     0        +14.7     2,163     0      11,
 3.0    release run on S10      +19.6     0        +14.7     -         0      11,629           s10-release-3.0.rst
 M1     ECO, 937.5 MHz, gated   +15.1     0        +15.3     not read  0      not counted      m01-m02-clock-gating-trials.rst
 M2     ECO, derivative, gated  +22.1     0        +13.5     not read  0      not counted      m01-m02-clock-gating-trials.rst
+S11    sign-off of M1, 937.5   +15.0     0        +15.3     -         0      13,615           s11-s12-release-4.0.rst
+S12    whole run, derivative   +22.8     0        +14.9     not read  0      11,730           s11-s12-release-4.0.rst
+4.0    release run on S12      +22.8     0        +14.9     -         0      11,730           s11-s12-release-4.0.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
 
 From C1 on the rows are the compact derivative at 800 MHz, and overflow is the count
 of gcell edges over the adjusted capacity that the route stage prints. C1 and C2
 give the setup after the global route's repair and the detailed route, C3 to C5
 after the ECO stage. C1's hold is the one after the global route's repair.
-M1 is the product of release 4.0 at 937.5 MHz and M2 the derivative of 4.0.
+M1 is the product of release 4.0 at 937.5 MHz and M2 the derivative of 4.0. S11's and
+S12's timing is sign-off's; the 4.0 row is the derivative's release run.
