@@ -33,7 +33,14 @@ the request FIFO's ``push_slot`` mutant of 2.0). Faults: 13 of 13, the new
 The drill's metal-only ECO on M1 (``make metal-eco ECO=eco/drill``) passed its own
 checks with the re-derived change list: 10 gates from spares, 24 nets rerouted,
 base layers equal, the ECO netlist proved equal to the drilled RTL. Its sign-off
-(``make signoff-eco ECO=eco/drill``) is recorded below.
+(``make signoff-eco ECO=eco/drill``, ``signoff/prf-drill.toml`` at the 937.5 MHz
+limits) passed every check but ``record``, for the same four figures::
+
+    FAIL  record       17 of 21 items passed, 0 s
+            fail power_mw: 124.78, recorded as 173.19 (within 3.46)
+    SIGNOFF FAIL prf-drill (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Setup +15.0 ps at SS, hold +15.3 ps at FF.
 
 S12: the derivative, whole run on R4
 ------------------------------------
