@@ -136,9 +136,14 @@ M1's port register skew rose from 15.2 to 38.0 ps (sign-off's limit passes),
 and sign-off's mean clock arrival at the registers from 245.9 to 264.0 ps at
 SS, while the tree builder's own latency moved by 5 ps (250.7 to 271.0 ps
 against 245.7 to 267.4 ps). M2's mean stayed where 3.0's was (248.8 against
-249.4 ps). The cause was not traced: the gates add a wire from the register
-tree to each macro pin, twice as many as 2.0's macro buffers, and the later
-repair rounds add buffers of their own.
+249.4 ps). Read on the saved tree stage with placement wires (a script that
+loads ``cts.odb`` and asks for the mean at the port registers, not committed),
+the mean at SS is 246.2 ps on 2.0's tree and 260.0 ps on M1's; with M1's 32 gates
+taken off their nets it falls to 251.6 ps. So about 8 ps come from the gates'
+wires on the nets above the register leaves, which slow the registers below those
+nets, and about 5 ps from the tree builder's own result on the new netlist. A
+fix (a buffer of its own between each upper net and its gates, or gates on the
+leaf nets at a larger gap) was not tried.
 
 The 800 MHz grade of M1 and the remaining checks are judged by the whole
 pre-release runs that follow.
