@@ -72,3 +72,23 @@ measured for ``prf`` at the workload. The macros take 118.9 mW of it: 68.9 mW fr
 edges on their 32 pins, 48 mW of allowance and about 2 mW of leakage. The logic idles at about
 11.7 mW, most of it in the clock tree and the registers' clock pins, since the snapshot
 transfers to the ring are the only activity.
+
+Release 4.0
+-----------
+
+With the macro clocks gated, the macros draw only their allowance and leakage when idle. The
+same configurations on the layouts of trials M1 (product) and M2 (derivative), whose final DEF
+equals that of the derivative's release run S12:
+
+==========================  ===========  ===============  ===================
+figure (mW)                 ``prf`` 4.0  ``prf_937`` 4.0  ``prf_compact`` 4.0
+==========================  ===========  ===============  ===================
+``power_mw``                61.36        71.57            60.34
+``macro_power_mw``          50.06        58.38            50.06
+``clock_power_mw``          3.34         3.91             3.19
+``sequential_power_mw``     7.61         8.92             7.02
+``combinational_power_mw``  0.35         0.36             0.07
+``internal_power_mw``       8.64         10.12            8.05
+``switching_power_mw``      2.35         2.76             2.18
+``leakage_power_mw``        2.37         2.37             2.12
+==========================  ===========  ===============  ===================
