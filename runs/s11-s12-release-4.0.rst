@@ -135,8 +135,9 @@ start and final utilization     48.42%, 56.5%         48.38%, 57.8%
 flow, floorplan to GDS          20 to 35 min          12 min (8 threads)
 ==============================  ====================  ====================
 
-The 800 MHz power of 4.0 comes from ``signoff run signoff/prf.toml --only power``
-on M1; the rest of the 800 MHz grade was not run on M1.
+The 800 MHz grade was also run in full on M1 (``signoff run signoff/prf.toml``,
+every check), with the same result as S11: every check passed but ``record``, for
+the same four figures (``power_mw`` 106.74 against 148.07).
 
 Not run
 -------
