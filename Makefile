@@ -67,7 +67,9 @@ placed-sims: place
 # The views are made before the run, which compares the published ones with them.
 # One layout, signed off at both grades side by side, then the own checks and the drill.
 # Each grade's report is printed once its run ends.
-SIGNOFF_JOBS ?= 7
+# Checks each grade's sign-off runs at once. Two sign-off runs of 7 each ran out of memory on a
+# 47 GB machine while both compiled their simulation models; 5 each peaked at 38.3 GB.
+SIGNOFF_JOBS ?= 5
 ifeq ($(VARIANT),compact)
 # The derivative alone at 800 MHz, then its own checks and its lock-step test against 2.0 under
 # the drill's change list. The drill itself is not run, since its change is the derivative's own.
