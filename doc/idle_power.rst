@@ -77,8 +77,8 @@ Release 4.0
 -----------
 
 With the macro clocks gated, the macros draw only their allowance and leakage when idle. The
-same configurations on the layouts of trials M1 (product) and M2 (derivative), whose final DEF
-equals that of the derivative's release run S12:
+same configurations on the layouts of trials M1 (product) and M2 (derivative), whose final DEFs
+are byte-equal to those of the release runs S13 (product) and S12 (derivative):
 
 ==========================  ===========  ===============  ===================
 figure (mW)                 ``prf`` 4.0  ``prf_937`` 4.0  ``prf_compact`` 4.0

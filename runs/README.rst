@@ -52,6 +52,8 @@ M2     ECO, derivative, gated  +22.1     0        +13.5     not read  0      not
 S11    sign-off of M1, 937.5   +15.0     0        +15.3     -         0      13,615           s11-s12-release-4.0.rst
 S12    whole run, derivative   +22.8     0        +14.9     not read  0      11,730           s11-s12-release-4.0.rst
 4.0    release run on S12      +22.8     0        +14.9     -         0      11,730           s11-s12-release-4.0.rst
+S13    whole run, product      +15.0     0        +15.3     not read  0      13,615           s13-release-4.0-product.rst
+4.0    release runs on S13     +15.0     0        +15.3     -         0      13,615           s13-release-4.0-product.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
 
 From C1 on the rows are the compact derivative at 800 MHz, and overflow is the count
@@ -59,4 +61,7 @@ of gcell edges over the adjusted capacity that the route stage prints. C1 and C2
 give the setup after the global route's repair and the detailed route, C3 to C5
 after the ECO stage. C1's hold is the one after the global route's repair.
 M1 is the product of release 4.0 at 937.5 MHz and M2 the derivative of 4.0. S11's and
-S12's timing is sign-off's; the 4.0 row is the derivative's release run.
+S12's timing is sign-off's; the first 4.0 row is the derivative's release run. S13 is
+the product's whole run of 4.0 and the second 4.0 row its two release runs, with
+sign-off's timing at 937.5 MHz: the 800 MHz run passed, and the 937.5 MHz run ended
+in an error of the command's own (disk full) in its faults check, to be made again.

@@ -108,8 +108,11 @@ on this machine, which gave S10's ``power_mw`` again. The idle and shift figures
 DEF equals S12's. Setup at SS improved although the gates add cells, because the
 derivative's worst path is not near the gating.
 
-2.0 to 4.0, product (trial M1, not yet a release)
--------------------------------------------------
+2.0 to 4.0, product (trial M1)
+------------------------------
+
+Run S13 has since signed off the product on R4, with a final DEF byte-equal to
+M1's; ``runs/s13-release-4.0-product.rst`` has its table.
 
 ==============================  ====================  ====================
 figure                          2.0 (S9)              4.0 (M1, S11)
@@ -143,6 +146,7 @@ Not run
 -------
 
 * The product's whole ``make signoff`` on R4, its release runs at both grades and
-  the record of its new figures.
+  the record of its new figures: made later, as run S13
+  (``runs/s13-release-4.0-product.rst``).
 * Shift power with the random pattern on the 4.0 layouts (the alternating one is
   the larger in 2.0 and 3.0).
