@@ -197,8 +197,10 @@ check marked "not run yet" has not produced a result.
        snapshot for the new one.
      - moderate
      - After a core reset the snapshot request stays low and the snapshot
-       register unchanged for 48 core cycles, at least six ring cycles.
-       The ring captures the old snapshot whole or not at all.
+       register unchanged for 48 core cycles: 60 ns at 800 MHz and
+       51.2 ns at 937.5 MHz, longer than the 43.75 ns and 43.2 ns in which
+       the ring can still act on the old request. The ring captures the
+       old snapshot whole or not at all.
      - short_reset, with two-cycle core resets at every core phase
        around a snapshot capture (passes)
    * - 15

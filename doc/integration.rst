@@ -178,7 +178,8 @@ bits     field        values
 
 The master reaches the node at position h of the chain (0 is the first
 after the master) with hop count h. Each node takes a read or write with
-hop count 0 and passes every other word with its count decremented. A
+hop count 0 and passes every other word with its count decremented,
+except that a count of 0 stays 0. A
 reply leaves with hop count 7, passes the 7-h nodes behind it and reaches
 the master with hop count h. The chain must therefore hold no more than
 eight nodes, and a request whose hop count exceeds the nodes left returns

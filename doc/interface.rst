@@ -124,8 +124,7 @@ Hold
 
 ``hold[p]`` sampled 1 at edge k means that no request may be presented on
 port p in cycle k+1. A request sampled at edge k while ``hold[p]`` was 0
-at edge k-1 is accepted, unless a core reset is asserted at or before edge
-k (the reset drops it).
+at edge k-1 is accepted, unless a core reset drops it (see Core reset alone).
 
 Hold rises when the port's request FIFO will hold two or more requests
 at the start of the next cycle. It is also 1 during a core reset and
@@ -163,8 +162,9 @@ run, and a check must accept each of them.
        entry only if that entry is still waiting and is not granted in the
        cycle in which the later request is scheduled. Otherwise it gets an
        entry of its own. The relative order of the two operands is free.
-       With merging on, a request whose port has no read pending joins an
-       eligible waiting entry of its tag, and both operands leave at the
+       With merging on, a request whose port has no read pending joins a
+       waiting entry of its tag that is eligible in the arbitration of
+       that cycle and not granted in it, and both operands leave at the
        same edge.
    * - A read and a writeback of one tag at the same edge
      - The read returns the value written at that edge.
@@ -179,7 +179,12 @@ run, and a check must accept each of them.
      - The bank takes no new entry in that cycle. The request at the head
        of a port's FIFO that needs the bank waits, and the port's later
        requests wait behind it. Other ports go on. Hold rises through the
-       FIFO rule, and no accepted request is lost.
+       FIFO rule, and no accepted request is lost. When more heads need
+       new entries than a bank has free slots, they are taken in a port
+       order that starts one port later in every cycle and wraps round,
+       and a merged group takes the place of its lowest port. A head that
+       joins a waiting entry takes no new entry, so it joins in a full
+       bank too.
    * - Two reads pending on a port
      - A port has at most two reads waiting for a grant. Its next request
        waits at the head of the FIFO until one of them is granted. A port
@@ -193,6 +198,7 @@ run, and a check must accept each of them.
        its mask, so each port's reads go in order. A read that is not
        granted at its first eligible arbitration counts once in the
        bank's conflict counter, and a read granted there counts nothing.
+       A merged entry counts once.
    * - A writeback with wrong owner bits and a read of its tag
      - The read never sees the dropped value.
 
@@ -209,7 +215,8 @@ The chip's eight blocks are chained into one ring with the ring master
 as the last element. A word enters on ``ring_in_*`` and, unless the node
 takes it, leaves on ``ring_out_*`` one ring cycle later. The output is
 registered. ``ring_out_valid`` is 0 in every cycle in which no word
-leaves, and ``ring_out_data`` then keeps its last value.
+leaves, and ``ring_out_data`` then keeps its last value (0 after a
+ring reset).
 
 Ring word
 ---------
@@ -260,7 +267,8 @@ addr   name            access       reset            content
 1      DEPTH           read, write  6                bits 2:0 queue-depth limit. The whole data
                                                      word is clamped to 1 to 6 (``QUEUE_DEPTH``)
 2      STATUS          see right    0                bit 0 ``owner_error``, sticky, write 1 to
-                                                     clear. Bit 1 ``settings_match``, read only
+                                                     clear. Bit 1 ``settings_match``, read only.
+                                                     Other bits read 0
 3      reserved        read only    0                reads 0, writes ignored
 4      CONFLICT01      read only    0                bits 15:0 bank 0, bits 31:16 bank 1
 5      CONFLICT23      read only    0                banks 2 and 3
@@ -272,25 +280,29 @@ addr   name            access       reset            content
   is clamped to 1 to 4. The bank queues stay 6 deep. Every other entry of
   the table holds for the variant too.
 * ``owner_error`` is set when a snapshot that carries a dropped writeback
-  reaches the ring. A write of 1 at the same edge as such a snapshot
-  leaves it set.
+  reaches the ring, so it lags the core as the conflict counts do. A write
+  of 1 at the same edge as such a snapshot leaves it set.
 * ``settings_match`` is 1 when the core holds the ring's current settings
   and no settings transfer is pending. It can still read 1 for up to three
   ring cycles after a core reset starts.
 * Each conflict count is 16 bits and saturates. It counts the reads of its
   bank that were not granted at their first eligible arbitration, since
-  the last core reset. The ring holds a snapshot, which is renewed about
-  every six ring cycles and lags the core by up to one snapshot period.
-  Both halves of a CONFLICT register always come from one snapshot.
+  the last core reset. A merged entry counts once. The ring holds a
+  snapshot, which is renewed every six ring cycles and lags the core by up
+  to eight ring cycles. Both halves of a CONFLICT register always come
+  from one snapshot.
 
 Ring accesses during a transfer
 -------------------------------
 
 A write to CTRL or DEPTH is acknowledged at once with the stored value.
-The new setting reaches the core through a handshake that takes a few
-ring cycles. A further write while that transfer is running is kept and
-sent in a second transfer, so the core always ends with the newest value
-and ``settings_match`` reads 1 only when it has it. Reads of CONFLICT
+Every write to CTRL or DEPTH starts a transfer, also one that leaves the
+value unchanged. The new setting reaches the core through a handshake,
+within eight ring cycles of the write. After a reset the table in First
+transfers after a reset gives the edges instead. A further write while
+that transfer is running is kept and sent in a second transfer, so the
+core always ends with the newest value and ``settings_match`` reads 1
+only when it has it. Reads of CONFLICT
 registers during a snapshot transfer return the previous snapshot.
 
 
@@ -332,8 +344,10 @@ A core reset in mid-traffic has these effects.
 
 * From edge F1 on the request FIFOs, scheduler, bank queues, pipeline,
   pending state, conflict counters and the core's copy of the settings
-  are cleared. Requests sampled at or after F1 are dropped, and reads in
-  flight return no operand. ``opnd_valid`` is 0 from edge F1+1.
+  are cleared. Requests sampled from F1 until the reset ends are dropped.
+  In test mode a reset over one edge ends at E1 = F1+1, and a request
+  there is accepted. Reads in flight return no operand. ``opnd_valid`` is
+  0 from edge F1+1.
 * ``hold`` is 1 from edge F1+1 until it falls as given above.
 * The macro contents are kept. A writeback sampled at or before F1-2 is
   stored. One sampled at F1-1 or F1 may or may not be stored.
@@ -348,10 +362,13 @@ A core reset in mid-traffic has these effects.
 A core reset that is shorter than a ring cycle, and one that starts while
 a snapshot is about to be captured, are handled the same way. After the
 reset the core keeps its snapshot request low and the snapshot register
-unchanged until E51, which is at least six ring cycles. The ring
-therefore captures either the snapshot from before the reset, whole, or
-nothing, and it never takes its acknowledge of that snapshot for the next
-one. No snapshot is lost or doubled.
+unchanged until E51, at least 50 core cycles after F1: 62.5 ns (6.25 ring
+cycles) at 800 MHz and 53.3 ns (5.3 ring cycles) at 937.5 MHz, longer at
+both grades than the 43.75 ns and 43.2 ns in which the ring can still act
+on the core's request from before the reset (specification, Register
+ring). The ring therefore captures either the snapshot from before the
+reset, whole, or nothing, and it never takes its acknowledge of that
+snapshot for the next one. No snapshot is lost or doubled.
 
 Ring reset alone
 ----------------
@@ -359,8 +376,9 @@ Ring reset alone
 * CTRL, DEPTH and STATUS return to their reset values, and the CONFLICT
   registers read 0 until the next snapshot arrives. The counts in the
   core are not cleared.
-* A word in flight is dropped, ``ring_out_valid`` is 0 during the reset,
-  and words at R1 and R2 are ignored.
+* A word sampled at the last ring edge before the reset still leaves at
+  its first edge, and ``ring_out_valid`` is 0 from the second. Every other
+  word in flight is dropped, and words at R1 and R2 are ignored.
 * The default settings, or any setting written from R3 on, are sent to
   the core at R7. The core keeps its old settings until they arrive and
   its traffic goes on, with hold unaffected.
@@ -380,5 +398,7 @@ internal resets directly. The chain lengths are given with the netlist
 after scan insertion.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in
-functional operation, except that a core reset ends at E1 instead of E3.
-The writebacks sampled at E1 and E2 are then stored.
+functional operation, except that a core reset ends at E1 instead of E3
+and a ring reset at R1 instead of R3, so every later edge of First
+transfers after a reset comes two edges earlier. The writebacks sampled
+at E1 and E2 are then stored.

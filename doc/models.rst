@@ -275,8 +275,11 @@ Decisions
   min(2, limit) - 1 other reads besides R, and a read within four cycles
   of a change of the limit is not counted.
 * The arbiter grants the oldest eligible entries of a bank. When more
-  new reads want a bank than it has free slots, the lowest port is taken
-  first. The plan states neither, and neither affects the checks above.
+  new reads want a bank than it has free slots, the model takes the
+  lowest port first. That is the model's simplification: the block takes
+  them in a port order that starts one port later in every cycle
+  (interface document, Where requests meet). Neither affects the checks
+  above.
 * A head whose tag matches W1 or W2 is forwarded even when a queued entry
   of the same tag could take it.
 * The handshake proof rests on a synchronizer whose first stage settles

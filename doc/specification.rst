@@ -284,12 +284,16 @@ still act on what the reset side showed before its reset. The far side
 sees a change within three of its edges and acts on the fourth. The
 answer then takes up to three edges of the near side's synchronizer.
 
-======  ====================================  ==========================
+======  ====================================  ==================================
 domain  bound                                 quiet period
-======  ====================================  ==========================
-core    4 x 10 ns + 3 x 1.25 ns = 43.75 ns    48 core cycles (60 ns)
-ring    4 x 1.25 ns + 3 x 10 ns = 35 ns       4 ring cycles (40 ns)
-======  ====================================  ==========================
+======  ====================================  ==================================
+core    800 MHz: 4 x 10 ns + 3 x 1.25 ns      48 core cycles: 60 ns at 800 MHz,
+        = 43.75 ns; 937.5 MHz: 4 x 10 ns      51.2 ns at 937.5 MHz
+        + 3 x 1.066 ns = 43.2 ns
+ring    800 MHz: 4 x 1.25 ns + 3 x 10 ns      4 ring cycles (40 ns)
+        = 35 ns; 937.5 MHz: 4 x 1.066 ns
+        + 3 x 10 ns = 34.3 ns
+======  ====================================  ==================================
 
 A core reset alone clears the core's copy of the settings and its
 ``cfg_ready`` flag. The flag crosses to the ring, where a 0 starts a
