@@ -2,7 +2,7 @@
 # outline, ports and cycle behaviour are those of the 800 MHz grade (prf.limits.toml).
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

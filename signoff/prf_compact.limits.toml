@@ -2,7 +2,7 @@
 # utilization gives to its netlist at 1.6:1. Everything else is the 800 MHz block's.
 kind = "block"
 kit = "asap7"
-cells = 80000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
