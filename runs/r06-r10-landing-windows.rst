@@ -31,15 +31,15 @@ R10, windows, M6 at every third point and edge bundles::
     eco: routed database at fast, setup 283.1 ps, hold 10.1 ps
     eco: setup 43.0 ps, hold 10.1 ps, 0 slew and load violations
 
-===  ========================================  ========  ========  ==========  ===========
-run  grid                                      drop VDD  drop VSS  GR overflow detailed
-===  ========================================  ========  ========  ==========  ===========
-R6   windows, dense M6 rows at all bump rows   2.24%     1.83%     19,218      4,027 left
-R7   windows, no dense rows                    2.70%     1.97%     8,011       0, 7 min
-R8   as R7, M6 every 4th point over the band   2.76%     2.46%     not run     not run
-R9   dense rows at y = 20 and 100 um only      2.69%     1.97%     not run     not run
-R10  as R7, with 2-pair M7 bundles at edges    2.26%     1.97%     11,337      0, 11 min
-===  ========================================  ========  ========  ==========  ===========
+===  ========================================  ========  ========  ===========  ===========
+run  grid                                      drop VDD  drop VSS  GR overflow  detailed
+===  ========================================  ========  ========  ===========  ===========
+R6   windows, dense M6 rows at all bump rows   2.24%     1.83%     19,218       4,027 left
+R7   windows, no dense rows                    2.70%     1.97%     8,011        0, 7 min
+R8   as R7, M6 every 4th point over the band   2.76%     2.46%     not run      not run
+R9   dense rows at y = 20 and 100 um only      2.69%     1.97%     not run      not run
+R10  as R7, with 2-pair M7 bundles at edges    2.26%     1.97%     11,337       0, 11 min
+===  ========================================  ========  ========  ===========  ===========
 
 The drop is the flow's own analysis on the placed design at 142 mW of
 workload power. The overflow is the global route's total after repair,
