@@ -54,6 +54,7 @@ S12    whole run, derivative   +22.8     0        +14.9     not read  0      11,
 4.0    release run on S12      +22.8     0        +14.9     -         0      11,730           s11-s12-release-4.0.rst
 S13    whole run, product      +15.0     0        +15.3     not read  0      13,615           s13-release-4.0-product.rst
 4.0    release runs on S13     +15.0     0        +15.3     -         0      13,615           s13-release-4.0-product.rst
+L1     lock and size checks    -         -        -         -         -      not counted      l1-size-plan.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
 
 From C1 on the rows are the compact derivative at 800 MHz, and overflow is the count
@@ -65,3 +66,5 @@ S12's timing is sign-off's; the first 4.0 row is the derivative's release run. S
 the product's whole run of 4.0 and the second 4.0 row its two release runs, with
 sign-off's timing at 937.5 MHz: the 800 MHz run passed, and the 937.5 MHz run ended
 in an error of the command's own (disk full) in its faults check, to be made again.
+L1 is the lock and size checks of all three levels on their synthesized netlists with
+the size plan of 50,000 cells.
