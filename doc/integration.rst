@@ -283,7 +283,7 @@ shift, alternating     10 ns            76.8 mW          68.6 mW
 Each figure is sign-off's power at TT, with the macros' allowance of 3 mW
 each (3.52 mW at 937.5 MHz) included; they rest on the macro's
 typical-only view and are estimates. The workload figures of 2.0 are run
-S9's, those of 4.0 are run S13's, the product's release run of 4.0
+S9's, those of 4.0 are run S13's, the product's whole run of 4.0
 (``runs/s13-release-4.0-product.rst``); the idle and shift figures were
 measured on trial M1 (``runs/m01-m02-clock-gating-trials.rst``), whose
 final DEF is byte-equal to S13's. Idle is the block with the

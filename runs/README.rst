@@ -55,6 +55,7 @@ S12    whole run, derivative   +22.8     0        +14.9     not read  0      11,
 S13    whole run, product      +15.0     0        +15.3     not read  0      13,615           s13-release-4.0-product.rst
 4.0    release runs on S13     +15.0     0        +15.3     -         0      13,615           s13-release-4.0-product.rst
 L1     lock and size checks    -         -        -         -         -      not counted      l1-size-plan.rst
+S14    release runs, 3 levels  +15.0     0        +15.3     -         0      13,615           s14-release-runs-size-plan.rst
 =====  ======================  ========  =======  ========  ========  =====  ===============  ================================
 
 From C1 on the rows are the compact derivative at 800 MHz, and overflow is the count
@@ -65,6 +66,8 @@ M1 is the product of release 4.0 at 937.5 MHz and M2 the derivative of 4.0. S11'
 S12's timing is sign-off's; the first 4.0 row is the derivative's release run. S13 is
 the product's whole run of 4.0 and the second 4.0 row its two release runs, with
 sign-off's timing at 937.5 MHz: the 800 MHz run passed, and the 937.5 MHz run ended
-in an error of the command's own (disk full) in its faults check, to be made again.
-L1 is the lock and size checks of all three levels on their synthesized netlists with
-the size plan of 50,000 cells.
+in an error of the command's own (disk full) in its faults check. L1 is the lock and
+size checks of all three levels on their synthesized netlists with the size plan of
+50,000 cells. S14 is the release runs of all three levels under that plan, on layouts
+rebuilt byte-equal to S13's and S12's, all SIGNOFF PASS; its row gives the product at
+937.5 MHz (the derivative's figures are in its record).

@@ -176,8 +176,10 @@ faults judged before it were all caught. The earlier build folders were deleted
 This partial run is no sign-off; it shows only that the faults check passes on this
 build once the disk has room.
 
-The 937.5 MHz grade's release run is therefore still to be made again in full on
-S13's build; the design, the build and the record are unchanged for it.
+S13's build was not kept. The release runs of both grades were made again in run
+S14, under the locked limits that now plan 50,000 cells, on a layout rebuilt from
+nothing whose final DEF is byte-equal to S13's: both ended ``SIGNOFF PASS`` with
+``lock``, ``faults`` and ``record`` (``runs/s14-release-runs-size-plan.rst``).
 
 Product figures, 2.0 to 4.0
 ---------------------------
